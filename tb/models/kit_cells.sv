@@ -1,0 +1,21 @@
+// Simulation models of the kit cells that the RTL instantiates
+
+module ICGx1_ASAP7_75t_L (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
