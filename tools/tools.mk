@@ -1,0 +1,17 @@
+# Tools of the flow: synthesis by gatesyn, place and route by laypnr.
+# The Makefile reads only the variables below.
+
+THREADS ?= 8
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_COMMAND = $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT)
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+
+PNR := laypnr
+PNR_COMMAND = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | tail -n 1)
+
+# Tool-specific settings that the stage scripts source, when present
+HOOKS_DIR := tools/hooks
