@@ -22,7 +22,7 @@ sdc = ["constraints/tofd_top_shift.sdc"]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.1]
 
 # In shift the functional ports carry nothing and are timed on scan_clk.
 [[timing.port]]

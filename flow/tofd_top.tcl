@@ -1,0 +1,120 @@
+# tofd_top settings, by stage
+
+# Floorplan
+# The die follows from the lane's abstract: eight lanes in a row along the
+# south edge with their channels and side margins, a strip of rows under
+# them for the PHY input buffers, and the SRAMs and shared logic north.
+set site_name asap7sc7p5t
+set core_margin 2.16
+set lanes 8
+set lane_channel 8.1
+set side_margin 18.9
+set phy_strip 10.8
+set north_height 118.8
+
+source flow/m6_bands.tcl
+
+proc lane_master {} {
+  [ord::get_db] findMaster tofd_lane
+}
+
+proc lane_size {} {
+  set master [lane_master]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc lane_origin {index} {
+  lassign [lane_size] width
+  list [expr {$::side_margin + $index * ($width + $::lane_channel)}] [expr {$::core_margin + $::phy_strip}]
+}
+
+proc die_plan {} {
+  lassign [lane_size] width height
+  list [expr {2 * $::side_margin + $::lanes * $width + ($::lanes - 1) * $::lane_channel}] \
+    [expr {2 * $::core_margin + $::phy_strip + $height + $::north_height}]
+}
+
+# The lanes' bands, kept clear across the whole die width
+proc m6_band_spans {die_height} {
+  lassign [lane_size] width height
+  set base [lindex [lane_origin 0] 1]
+  lmap band $::m6_bands {
+    lassign $band centre size
+    list [expr {$base + ($centre - $size / 2) * $height}] [expr {$base + ($centre + $size / 2) * $height}]
+  }
+}
+
+# Routing: M1 for pin access only; M8 and M9 carry power
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M6
+
+# Pins
+# Each lane's PHY port lies on the south edge under the lane; everything
+# else is on the north edge: the ring west, clocks, resets and scan in the
+# middle, the result stream east.
+proc pin_plan {die_width die_height} {
+  lassign [lane_size] width
+  set groups {}
+  for {set index 0} {$index < $::lanes} {incr index} {
+    set x [lindex [lane_origin $index] 0]
+    set ports {}
+    for {set bit [expr {32 * $index}]} {$bit < 32 * ($index + 1)} {incr bit} {
+      lappend ports "phy_data\[$bit\]"
+    }
+    for {set bit [expr {3 * $index}]} {$bit < 3 * ($index + 1)} {incr bit} {
+      lappend ports "phy_type\[$bit\]"
+    }
+    lappend ports "lane_rclk\[$index\]" "lane_rst_n\[$index\]"
+    lappend groups [list south {M5} [expr {($x + 0.06 * $width) / $die_width}] [expr {($x + 0.94 * $width) / $die_width}] $ports]
+  }
+  lappend groups {north {M5 M3} 0.10 0.38 {ring_clk ring_rst_n ring_req_valid ring_req_ready ring_req_write ring_req_addr[*] ring_req_wdata[*] ring_rsp_valid ring_rsp_error ring_rsp_rdata[*]}}
+  lappend groups {north {M5 M3} 0.40 0.60 {core_clk core_rst_n scan_clk scan_mode scan_en scan_in[*] scan_out[*]}}
+  lappend groups {north {M5 M3} 0.62 0.90 {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata[*]}}
+  return $groups
+}
+
+# Macros
+# Track SRAMs next to the tracker at the centre, calibration SRAMs further
+# out, each with its pin edge (west, M4) towards the centre: mirrored on the
+# west side. The channel in front of the pins holds their hold buffers.
+set receive_band 15.12
+set sram_channel 10.8
+set sram_centre_gap 64.8
+set sram_order {fakeram_256x128 fakeram_256x128 fakeram_256x64 fakeram_256x64}
+
+# Power grid
+# Rails on M1 and M2, M5 and M6 straps as in the lane (M6 outside the
+# bands), M7 down to the lanes' M6 pins, and the M8 and M9 meshes that the
+# bumps feed.
+# The channels between the lanes carry only wires: the row halo takes
+# their rows out, and the taps with them.
+set tap_distance 25
+set row_halo {4.2 2.0}
+set macro_halo 2.0
+set power_pin_layers {M9}
+set rail {width 0.018 pitch 0.54}
+set straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.224 pitch 10.8 offset 2.0}
+  M8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+  M9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+}
+set connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}}
+set macro_connects {
+  tofd_lane {M6 M7 {0.34 0.08}}
+  fakeram_256x128 {M4 M5}
+  fakeram_256x64 {M4 M5}
+}
+
+# Global placement
+set place_density 0.60
+set band_height_um 5.0
+
+# Scan chains of the top's own flops; the lanes' chains are wired in the RTL
+set synchronizer_first_stage {*.meta\[*}
+set scan_chains {
+  {core_clk 0}
+  {ring_clk 1}
+}
