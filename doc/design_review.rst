@@ -26,8 +26,9 @@ Findings on the plan
        empty buffer or popping a MARK while the lanes were being aligned.
      - serious
      - Each lane hunts for its own MARK and holds there, and reports its
-       level. ``desk_ctrl`` subtracts the pops still in flight and pops at
-       most once a tick. A pop when empty is a sticky error.
+       level. The status loop of ``desk_ctrl`` is exactly one tick, so no pop
+       is in flight when it decides, and it pops at most once a tick. A pop
+       when empty is a sticky error.
      - ``ppm_zero``, ``ppm_minus`` and ``ppm_plus``, asserting no pop when
        empty, no MARK popped unless every up lane pops one, and the same word
        index on every lane
@@ -102,9 +103,10 @@ Findings on the plan
        write pointer and committed garbage packets, and a ring access to the
        lane never completed, its late answer being taken for a later access.
      - serious
-     - A lane-ready flag with an asynchronous clear, which the core side and
-       the ring wait for. Ring frames carry a sequence tag, and stale answers
-       are dropped.
+     - A lane-ready flag on asynchronously cleared flops, set only after the
+       elastic buffer's write side has been seen in reset. The write side,
+       the core side and the ring wait for it. Ring frames carry a sequence
+       tag, and stale answers are dropped.
      - ``clock_stop``: one lane clock stopped through all resets and 1 us
        after; no result or MARK from that lane before its first MARK,
        ``m_axis_tvalid`` never unknown, a ring read to the lane answers with
@@ -175,8 +177,8 @@ cases.
        events of a reused slot met a busy engine.
      - serious
      - Tap sums are provisional while the words arrive, and every packet
-       commits at its EOP. The 16 cycles are counted from the pop of the
-       CLOSE's EOP.
+       commits at its EOP. The engine is free 13 cycles after the CLOSE
+       commits.
      - ``workload`` (16-pixel TAPS packets, then CLOSE and slot reuse),
        which prints ``hist_free_cycles``
    * - S3
@@ -192,8 +194,9 @@ cases.
      - A lane that came up late with 24 words of skew could never align,
        since the running lanes had already passed the MARK it needed.
      - serious
-     - While a lane rejoins, the running lanes are held at their next MARK,
-       and all are released together inside W.
+     - While a rejoining lane is waited for, the running lanes are held at
+       their next MARK. All are released together when it shows its MARK,
+       or after W ticks, or before a running lane's buffer fills.
      - ``ppm_zero`` (a lane at 24 words of skew reset and rejoining while the
        others run); ``lane_reset``
    * - S5
@@ -208,8 +211,9 @@ cases.
        error, but still crossed later and took effect.
      - serious
      - A node answers at once with an error while the domain is not ready,
-       and refuses a new access while an earlier crossing is not
-       acknowledged. Either way the access never starts.
+       and refuses a new access while an earlier crossing into the same
+       domain is not acknowledged. Either way the access never starts. A
+       domain reset absorbs a request in flight without performing it.
      - ``ring_reset``, ``core_reset``, ``lane_reset`` and ``clock_stop``,
        with ring writes during and right after each reset read back
        afterwards

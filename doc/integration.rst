@@ -34,7 +34,7 @@ Views
 Placement and routing
 =====================
 
-The die is about 620 x 260 um. The PHY pins are on the south edge, each lane's
+The die is 695.8 x 282.2 um. The PHY pins are on the south edge, each lane's
 pins under that lane, and every other pin is on the north edge. The top routes
 on M1 to M7, and M8 and M9 carry power.
 

@@ -85,7 +85,7 @@ Top ports
      - out
      - ``ring_clk``
      - north
-     - read data (0 for writes) and error
+     - read data (0 for writes and on errors) and error
    * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - out, out, in, out
      - ``core_clk``
@@ -146,7 +146,8 @@ Lane partition ports
      - out
      - ``core_clk``
      - north
-     - deskew status to the top
+     - deskew status to the top; ``lane_up`` is the core domain's copy of
+       the lane-ready flag
    * - ``ring_in_valid``, ``ring_in_data[15:0]``
      - in
      - ``ring_clk``
@@ -174,16 +175,37 @@ Lane partition ports
      - chain 0 lane domain, 1 ring domain, 2 and 3 core domain
 
 Every lane output is driven by a register, and the top registers every lane
-output next to the lane's pins.
+output next to the lane's pins. The lane registers each of its core-clock
+inputs once before use. Its core-clock latencies, counted from the cycle in
+which the input is high at the lane's pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Core cycles
+   * - ``desk_pop`` with ``desk_tick``
+     - the pop seen in ``desk_level`` and ``desk_mark``
+     - 3
+   * - ``desk_pop`` of a MARK
+     - its end-of-frame token on ``res_valid``, with the result FIFO empty
+       and a credit held
+     - 29
+   * - ``res_credit``
+     - the first cycle in which the lane can spend that credit (the record
+       it sends is on ``res_valid`` one cycle later)
+     - 2
 
 Registers
 =========
 
-Each register is 32 bits. Counters are 16-bit, saturate at 65535, read as
-bits 15:0 and clear only with their domain's reset. Unused bits read 0.
-Writes to read-only registers and accesses to offsets not listed complete
-without error and have no effect (reads return 0). An access to domain 0 or
-3, or to domain 2 of the top, returns an error.
+Each register is 32 bits. Counters are 16-bit, saturate at 65535 and clear
+only with their domain's reset. They read as bits 15:0, except the frame
+count in ``TOP_STATUS``. Unused bits read 0. Writes to read-only registers and
+accesses to offsets not listed complete without error and have no effect
+(reads return 0), and a read of the write-only ``CAL_COMMIT`` returns 0. An
+access to domain 0 or 3, or to domain 2 of the top, returns an error.
 
 Top, node 0, core domain
 ------------------------
@@ -200,7 +222,9 @@ Top, node 0, core domain
      - ``TOP_STATUS``
      - RO
      - 0
-     - 7:0 up set, 8 sweep done, 9 running (aligned), 31:16 frames sent
+     - 7:0 up set (``lane_up`` and not excluded), 8 sweep done, 9 at least
+       one lane running, 31:16 frames sent (beats with ``m_axis_tlast``
+       taken by the SoC, counter)
    * - 0x004
      - ``TOP_CONTROL``
      - RW
@@ -253,7 +277,8 @@ Lane, nodes 1 to 8, core domain
      - ``LANE_STATUS``
      - RO
      - 0
-     - 0 lane ready, 1 aligned, 2 ``desk_error``, 3 elastic-buffer
+     - 0 the core domain's copy of the lane-ready flag, 1 aligned, 2
+       ``desk_error`` (sticky until ``desk_hunt``), 3 elastic-buffer
        underflow (sticky)
    * - 0x004
      - ``FORMAT_ERRORS``
@@ -280,12 +305,12 @@ Lane, nodes 1 to 8, core domain
      - RO
      - 0
      - 4:0 longest time in core cycles from a CLOSE's commit to its engine
-       being free
+       being free, 13 once any spot has been closed
    * - 0x018
      - ``DESK_MAX_LEVEL``
      - RO
      - 0
-     - 5:0 highest deskew level since reset
+     - 5:0 highest deskew level since core reset
 
 Lane, nodes 1 to 8, lane domain
 -------------------------------
@@ -312,8 +337,8 @@ Lane, nodes 1 to 8, lane domain
      - ``EB_STATUS``
      - RO
      - 0x0000_001F (min 31, max 0)
-     - 4:0 lowest write fill, 9:5 highest write fill, both since the first
-       time the fill reached 8; 10 overflow (sticky)
+     - 4:0 lowest write fill, 9:5 highest write fill, tracked as given
+       under Elastic buffer in :doc:`plan`; 10 overflow (sticky)
    * - 0x00C
      - ``EB_OVERFLOWS``
      - RO
@@ -333,18 +358,29 @@ Where requests meet
        free.
    * - A ring write to calibration and a lookup on the same SRAM in one cycle
      - The lookup goes first and reads the old word; the write follows in the
-       next free cycle.
+       next cycle without a lookup.
    * - The same spot twice in the tracker pipeline
      - The second waits until the first is written back, and is updated from
        its result.
    * - Four events on one bin in one cycle
      - The bin adds 4 (saturating at 1023) in that cycle.
+   * - ``desk_hunt`` and ``desk_pop`` in one cycle
+     - The hunt is done and nothing is popped.
+   * - A pending OPEN is loaded in the cycle in which another OPEN for the
+       slot commits
+     - The committing OPEN is loaded instead and counts in
+       ``FORMAT_ERRORS``.
    * - A ring access to a domain in reset, or to a lane whose lane-ready flag
-     is low
+       is low
      - Error response at once; the access has no effect.
-   * - A ring access to a lane domain whose earlier access is still not
-     acknowledged
+   * - A ring access to a domain whose earlier crossing in the same node is
+       still not acknowledged
      - Error response at once; the earlier access may still complete, and its
-       result is discarded.
+       result is discarded. An access to the node's other domain is
+       accepted.
+   * - A reset of the target domain while an access crosses into it
+     - The access takes effect only if it reached the domain before the
+       reset, and the response carries an error.
    * - A result meets a full lane result FIFO
-     - Dropped and counted in ``RESULT_DROPS``; tokens are never dropped.
+     - Dropped and counted in ``RESULT_DROPS``; a token waits instead, as
+       given under Result builder in :doc:`plan`.
