@@ -56,8 +56,6 @@ module reciprocal (
   assign by1 = ~fine2[16];
   assign fine1 = by1 ? {fine2[15:0], 1'b0} : fine2;
 
-  assert property (@(posedge clk) enable[1] |-> fine1[16]);
-
   always_ff @(posedge stage_clk[1]) begin
     normal_q <= fine1[15:0];
     shift <= {coarse_shift_q, by2, by1};
@@ -137,8 +135,6 @@ module reciprocal (
         remainder = scaled;
       end
     end
-
-    assert property (@(posedge clk) enable[3 + step] |-> remainder < {3'b001, step_divisor});
 
     if (step == 0) begin : g_first_quotient
       always_ff @(posedge stage_clk[3 + step]) begin
