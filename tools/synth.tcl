@@ -30,7 +30,8 @@ read_rtl -top $top {*}$blackboxes {*}$::env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the layout's netlist
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_estimate > $out_dir/synth_estimate.txt
