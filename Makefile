@@ -23,6 +23,7 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 
 # Cells left out: the kit's congestion list, latches, and the flops that
@@ -36,14 +37,20 @@ LANE_VIEWS := $(BUILD)/tofd_lane/views
 
 # Levels
 LEVELS := tofd_lane tofd_top
-STAGES_tofd_lane := floorplan pins pdn gplace place
-STAGES_tofd_top := floorplan pins macros pdn gplace place
+STAGES_tofd_lane := floorplan pins pdn gplace place cts grt drt fill final
+STAGES_tofd_top := floorplan pins macros pdn gplace place cts grt drt fill final
+
+# Stages timed at the slow and fast corners in both modes, and those
+# behind the tree
+TWO_CORNER_STAGES := cts grt drt fill final
+TREE_STAGES := grt drt fill final
 
 MACRO_LEFS_tofd_lane :=
 MACRO_LIBS_tofd_lane :=
 BLACKBOXES_tofd_lane :=
 MACRO_LEFS_tofd_top := $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(LANE_VIEWS)/tofd_lane.lef
 MACRO_LIBS_tofd_top := $(foreach ram,$(SRAMS),$(LIB_DIR)/$(ram).lib) $(LANE_VIEWS)/tofd_lane_slow.lib
+MACRO_FAST_LIBS_tofd_top := $(foreach ram,$(SRAMS),$(LIB_DIR)/$(ram).lib) $(LANE_VIEWS)/tofd_lane_fast.lib
 BLACKBOXES_tofd_top := tofd_lane
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -53,17 +60,17 @@ STAGE_HELPERS_gplace := flow/scan_stitch.tcl
 
 rtl_files = $(shell $(PYTHON) scripts/design_files.py $(1))
 
-.PHONY: all lane top lane-views check-floorplan test-check-floorplan check-slack early picture ci clean-lane clean-top FORCE
+.PHONY: all lane top lane-views check-floorplan test-check-floorplan check-slack early picture doc-picture ci signoff clean-lane clean-top FORCE
 all: top
 
-lane: $(BUILD)/tofd_lane/place.def
-top: $(BUILD)/tofd_top/place.def lane-views
+lane: $(BUILD)/tofd_lane/final.gds
+top: $(BUILD)/tofd_top/final.gds lane-views
 lane-views: $(LANE_VIEWS)/tofd_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/tofd_lane_$(corner).lib)
 
 FORCE:
 
 # Environment of every tool run of a level
-level_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
+level_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports THREADS=$(THREADS_$(1)) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" CORNER_LIBS="$(SLOW_LIBS)" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" HOOKS_DIR=$(HOOKS_DIR) \
   SDC=constraints/$(1)_func.sdc
@@ -80,7 +87,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sig
 	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log || true
 
 $(BUILD)/$(1)/stamps/synth.sig: $$(call rtl_files,$(1)) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(MACRO_LIBS_$(1)) FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(SYNTH_VERSION)" --text "$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)"
+	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(SYNTH_VERSION)" --text "$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS_$(1))"
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 .PHONY: $(1)-synth
@@ -92,10 +99,12 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sig
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(2) of $(1)"
 	@$(call level_env,$(1)) STAGE_IN=$(3) STAGE_OUT=$$@ DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  $$(PNR_COMMAND) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	  $(if $(filter $(2),$(TWO_CORNER_STAGES)),FAST_LIBS="$(FAST_LIBS)" MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))" SHIFT_SDC=constraints/$(1)_shift.sdc) \
+	  $(if $(filter $(2),$(TREE_STAGES)),CLOCK_TREE_BUILT=1) \
+	  $$(call pnr_command,$(1)) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 
-$(BUILD)/$(1)/stamps/$(2).sig: $(3) flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(STAGE_HELPERS_$(2)) $(wildcard $(HOOKS_DIR)/$(2).tcl) $(CONSTRAINTS) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
-	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(PNR_VERSION) $(THREADS)" --text "$(DONT_USE_CELLS)"
+$(BUILD)/$(1)/stamps/$(2).sig: $(3) flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(STAGE_HELPERS_$(2)) $(wildcard $(HOOKS_DIR)/$(2).tcl) $(CONSTRAINTS) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$(MACRO_FAST_LIBS_$(1))) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(PNR_VERSION) $(THREADS_$(1))" --text "$(DONT_USE_CELLS)"
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(1)-$(2)
@@ -112,23 +121,43 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),\
   $(eval $(call stage_rules,$(level),$(stage),$(INPUT_$(level)_$(stage))))))
 
-# Placed DEF, written by the place stage beside its database
+# Placed and final DEF, written by their stages beside the database
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb
 	@test -f $@
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb
+	@test -f $@
 
-# Lane abstract for the top, by our own writer
-$(LANE_VIEWS)/tofd_lane.lef: $(BUILD)/tofd_lane/place.def flow/lane_abstract.py flow/tcl_settings.py flow/tofd_lane.tcl
+# GDS: the final DEF with the kit's cells and, at the top, the lane's GDS.
+# The SRAMs come as abstracts alone and stay empty.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_tofd_lane :=
+GDS_BLOCKS_tofd_top := $(BUILD)/tofd_lane/final.gds
+GDS_EMPTY_tofd_lane :=
+GDS_EMPTY_tofd_top := fakeram_.*
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(GDS_BLOCKS_$(1))
+	@echo "GDS of $(1)"
+	@$(PYTHON) flow/gds_merge.py --def $$< --top $(1) --tech $(KLAYOUT_TECH) \
+	  $$(addprefix --lef ,$$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1)))) \
+	  $$(addprefix --gds ,$(CELL_GDS) $(GDS_BLOCKS_$(1))) --allow-empty "$(GDS_EMPTY_$(1))" -o $$@ \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Lane abstract for the top from the routed lane, by our own writer
+$(LANE_VIEWS)/tofd_lane.lef: $(BUILD)/tofd_lane/final.def flow/lane_abstract.py flow/tcl_settings.py flow/tofd_lane.tcl
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lane_abstract.py --def $< --settings flow/tofd_lane.tcl -o $@
 
 # One session a corner, so that each view has its own corner's delays
 define view_rules
-$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/place.odb flow/timing_view.tcl flow/open.tcl $(CONSTRAINTS)
+$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl $(CONSTRAINTS)
 	@mkdir -p $$(@D)
 	@echo "$(1) timing view of tofd_lane"
 	@$(call level_env,tofd_lane) CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@ VIEW_NAME=tofd_lane_$(1) \
-	  TOFD_TIMING_VIEW=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  $$(PNR_COMMAND) flow/timing_view.tcl > $(BUILD)/tofd_lane/logs/view_$(1).log 2>&1 || { tail -n 30 $(BUILD)/tofd_lane/logs/view_$(1).log; exit 1; }
+	  TOFD_TIMING_VIEW=1 CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $$(call pnr_command,tofd_lane) flow/timing_view.tcl > $(BUILD)/tofd_lane/logs/view_$(1).log 2>&1 || { tail -n 30 $(BUILD)/tofd_lane/logs/view_$(1).log; exit 1; }
 endef
 $(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
 
@@ -157,10 +186,43 @@ early: $(BUILD)/tofd_lane/place.def $(BUILD)/tofd_top/place.def lane-views
 
 picture: $(BUILD)/tofd_top/place.png
 $(BUILD)/tofd_top/place.png: $(BUILD)/tofd_top/place.def flow/picture.tcl
-	DEF=$< IMAGE=$@ TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_top)" \
+	DEF=$< IMAGE=$@ RESOLUTION=0.15 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_top)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_top/logs/picture.log 2>&1
 
-# Continuous integration: each step prints CI PASS or CI FAIL with its name
+# Routed top for the README, about 1200 pixels wide
+doc-picture: doc/tofd_top.png
+doc/tofd_top.png: $(BUILD)/tofd_top/final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ RESOLUTION=0.6 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_top)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_top/logs/doc_picture.log 2>&1
+
+# Bumps of the top as sign-off's power sources, on its M9 straps
+bump-sources: $(BUILD)/tofd_top/final.def scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/tofd_top.toml
+.PHONY: bump-sources
+
+# Flow checks of a routed level: constraints, macros, supplies, routing and
+# slack, from the lists of its final stage
+flow-checks-%: $(BUILD)/%/final.odb scripts/flow_checks.py signoff/pending
+	$(PYTHON) scripts/flow_checks.py --level $* --build $(BUILD) --pending signoff/pending
+
+# Equivalence of the routed netlists
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# Sign-off: every level rebuilt from nothing, then judged level by level
+# A level that fails does not stop the next one from being judged.
+signoff:
+	rm -rf $(BUILD)/tofd_lane $(BUILD)/tofd_top
+	$(MAKE) lane
+	$(MAKE) top
+	status=0; \
+	signoff run signoff/tofd_lane.toml --out $(BUILD)/signoff/tofd_lane || status=1; \
+	signoff run signoff/tofd_top.toml --out $(BUILD)/signoff/tofd_top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Continuous integration: each step prints CI PASS or CI FAIL with its name.
+# Run it as make -j2 ci: the top's flow waits for the routed lane, and the
+# lane's checks and equivalence then run beside it.
 define ci_step
 ci-$(1):
 	@mkdir -p $(BUILD)
@@ -169,14 +231,20 @@ ci-$(1):
 .PHONY: ci-$(1)
 ci: ci-$(1)
 endef
-$(eval $(call ci_step,flow-lane,$(MAKE) lane))
-$(eval $(call ci_step,flow-top,$(MAKE) top))
+$(eval $(call ci_step,flow-lane,$(MAKE) tofd_lane-final))
+$(eval $(call ci_step,flow-top,$(MAKE) tofd_top-final))
+$(eval $(call ci_step,flow-checks-lane,$(MAKE) flow-checks-tofd_lane))
+$(eval $(call ci_step,flow-checks-top,$(MAKE) flow-checks-tofd_top))
+$(eval $(call ci_step,equivalence-lane,$(MAKE) equivalence-tofd_lane))
+$(eval $(call ci_step,equivalence-top,$(MAKE) equivalence-tofd_top))
 $(eval $(call ci_step,floorplan-check-test,$(MAKE) test-check-floorplan))
 $(eval $(call ci_step,floorplan-check,$(MAKE) check-floorplan))
 $(eval $(call ci_step,placed-slack,$(MAKE) check-slack))
 $(eval $(call ci_step,early-lane,signoff run signoff/tofd_lane.toml --early $(BUILD)/tofd_lane/place.def))
 $(eval $(call ci_step,early-top,signoff run signoff/tofd_top.toml --early $(BUILD)/tofd_top/place.def))
 ci-flow-top: ci-flow-lane
+ci-flow-checks-lane ci-equivalence-lane: ci-flow-lane
+ci-flow-checks-top ci-equivalence-top: ci-flow-top
 ci-floorplan-check ci-placed-slack ci-early-lane: ci-flow-lane
 ci-floorplan-check ci-placed-slack ci-early-top: ci-flow-top
 
@@ -184,3 +252,6 @@ clean-lane:
 	rm -rf $(BUILD)/tofd_lane
 clean-top:
 	rm -rf $(BUILD)/tofd_top
+
+# The project's own sign-off checks
+-include checks/checks.mk

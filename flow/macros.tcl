@@ -25,7 +25,7 @@ lassign [lane_size] lane_width lane_height
 set index 0
 foreach lane [instances_of tofd_lane] {
   lassign [lane_origin $index] x y
-  place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$lane getName] -location [list [snap $x $lane_grid] $y] -orientation R0 -exact
   incr index
 }
 if {$index != $lanes} {
@@ -36,7 +36,7 @@ if {$index != $lanes} {
 # half of each kind goes west, mirrored so that its pins face east.
 lassign [die_plan] die_width die_height
 set centre [expr {$die_width / 2}]
-set sram_y [snap [expr {[lindex [lane_origin 0] 1] + $lane_height + $receive_band}] 0.27]
+set sram_y [snap [expr {[lindex [lane_origin 0] 1] + $lane_height + $receive_band}] $sram_grid]
 set west {}
 set east {}
 foreach master [lsort -unique $sram_order] {

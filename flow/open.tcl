@@ -12,11 +12,22 @@ foreach lef $::env(CELL_LEFS) {
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(CORNER_LIBS) {
-  read_liberty $lib
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+# From the clock tree on, the slow and fast corners together
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
 }
 
 source flow/$design.tcl
@@ -29,7 +40,26 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
   link_design $design
 }
 
-read_sdc $::env(SDC)
+# Constraints: the functional mode, and from the clock tree on the shift
+# mode beside it, so that repairs see the scan chains' hold
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+    read_sdc -mode shift $::env(SHIFT_SDC)
+  }
+}
+
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+  set_mode func
+  read_constraints
+  define_scene shift_slow -mode shift -liberty [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)]
+  define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)]
+} else {
+  read_sdc $::env(SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Clock wires are estimated on the trunk layer: the platform's default clock

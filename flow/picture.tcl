@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF: cells, macros, pins and the
+# Picture of a level from its DEF: cells, macros, pins, wires and the
 # reserved M6 bands, without the supply mesh
 
 read_lef $::env(TECH_LEF)
@@ -7,7 +7,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.15 \
+save_image -resolution $::env(RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

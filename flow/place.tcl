@@ -8,8 +8,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Port buffers and electrical repair
 buffer_ports
+
+# Ports under case analysis
+# buffer_ports passes over the inputs that the functional mode holds
+# constant (scan_clk, scan_en, scan_in), but they switch in test and get a
+# buffer of their own like every other port. LVT, as scan_clk is a clock.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+}
+
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 detailed_placement

@@ -44,6 +44,9 @@ set macro_connects {}
 set place_density 0.72
 set band_height_um 5.0
 
+# Placement: a buffer on every input port
+set port_buffer BUFx4_ASAP7_75t_L
+
 # Scan chains: chain number by clock domain, core domain split by x
 set synchronizer_first_stage {*.meta\[*}
 set scan_chains {
@@ -59,3 +62,15 @@ proc m6_band_spans {die_height} {
     list [expr {($centre - $height / 2) * $die_height}] [expr {($centre + $height / 2) * $die_height}]
   }
 }
+
+# Clock tree: LVT buffers, skew bounded
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# Timing repair after the tree
+set setup_margin 5
+set hold_margin 5
+
+# Routing
+set route_adjustments {M2 0.5 M3 0.3}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -78,6 +78,11 @@ proc pin_plan {die_width die_height} {
 # Track SRAMs next to the tracker at the centre, calibration SRAMs further
 # out, each with its pin edge (west, M4) towards the centre: mirrored on the
 # west side. The channel in front of the pins holds their hold buffers.
+# Each block's pins must meet the top's tracks: a lane's M3 and M5 pins
+# need its x on a multiple of both pitches and of the site, an SRAM's M4
+# pins its y on the M4 pitch and the row height.
+set lane_grid 0.432
+set sram_grid 2.16
 set receive_band 15.12
 set sram_channel 10.8
 set sram_centre_gap 64.8
@@ -112,9 +117,27 @@ set macro_connects {
 set place_density 0.60
 set band_height_um 5.0
 
+# Placement: a buffer on every input port
+set port_buffer BUFx4_ASAP7_75t_L
+
 # Scan chains of the top's own flops; the lanes' chains are wired in the RTL
 set synchronizer_first_stage {*.meta\[*}
 set scan_chains {
   {core_clk 0}
   {ring_clk 1}
 }
+
+# Clock tree: LVT buffers, skew bounded
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 50
+
+# Timing repair after the tree
+# The SRAMs ask for 50 ps of hold at every corner, and repairs on
+# estimated wires fall short of it after extraction by up to 35 ps, so the
+# top keeps a wider hold margin than the lane.
+set setup_margin 5
+set hold_margin 25
+
+# Routing
+set route_adjustments {M2 0.5 M3 0.3}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,3 +1,8 @@
 run,level,stage,synth_cells,synth_registers,synth_area_um2,synth_slvt_pct,placed_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
 first-placement,tofd_lane,place,40618,10031,6044.926,5.3,6971,65,23.30,0.00,,,,ideal clocks; six engines
 first-placement,tofd_top,place,34933,13003,69583.097,3.3,105080,55,28.49,0.00,,,,ideal clocks; placed lane views
+first-route,tofd_lane,final,40618,10031,6044.926,5.3,7413,70,27.30,0.00,-103.80,5,0,sign-off figures; functional mode alone in the flow; shift hold and slew failed
+second-route,tofd_lane,final,40618,10031,6044.926,5.3,7570,71,42.00,0.00,-5.20,5,0,both modes from the tree; shift hold and electrical pass at sign-off
+first-route,tofd_top,cts,34933,13003,69583.097,3.3,105954,55,-515.15,-153543.07,-187.12,,,SRAMs on a ring_clk leaf; router stopped on block pins off tracks
+second-route,tofd_top,final,34933,13003,69583.097,3.3,106898,56,32.90,0.00,-35.00,1,0,SRAM write-data hold short at the fast corner; lane reset pins unconstrained
+third-route,tofd_top,final,34933,13003,69583.097,3.3,107575,56,33.20,0.00,-21.90,1,0,hold margin 25 ps; SRAM write-data hold still short at the fast corner

@@ -76,8 +76,231 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains; scan_out is tied low in the RTL"
 
-# Power feed
-# The bumps of the specification's array (VDD and VSS staggered, each rail's
-# bumps about 40 um apart) are listed under [power] sources once the M9 mesh
-# fixes their positions. Until then sign-off feeds the grid over every top
-# strap, which reads a lower drop than the bumps will give.
+[power]
+# Written by scripts/bump_sources.py (make bump-sources): VDD and VSS
+# bumps staggered, each rail's 40 um apart, on the M9 straps.
+sources.VDD = [
+  ["M9", 9.360, 20.000],
+  ["M9", 52.560, 20.000],
+  ["M9", 95.760, 20.000],
+  ["M9", 138.960, 20.000],
+  ["M9", 182.160, 20.000],
+  ["M9", 225.360, 20.000],
+  ["M9", 268.560, 20.000],
+  ["M9", 290.160, 20.000],
+  ["M9", 333.360, 20.000],
+  ["M9", 376.560, 20.000],
+  ["M9", 419.760, 20.000],
+  ["M9", 462.960, 20.000],
+  ["M9", 506.160, 20.000],
+  ["M9", 549.360, 20.000],
+  ["M9", 570.960, 20.000],
+  ["M9", 614.160, 20.000],
+  ["M9", 657.360, 20.000],
+  ["M9", 9.360, 60.000],
+  ["M9", 52.560, 60.000],
+  ["M9", 95.760, 60.000],
+  ["M9", 138.960, 60.000],
+  ["M9", 182.160, 60.000],
+  ["M9", 225.360, 60.000],
+  ["M9", 268.560, 60.000],
+  ["M9", 290.160, 60.000],
+  ["M9", 333.360, 60.000],
+  ["M9", 376.560, 60.000],
+  ["M9", 419.760, 60.000],
+  ["M9", 462.960, 60.000],
+  ["M9", 506.160, 60.000],
+  ["M9", 549.360, 60.000],
+  ["M9", 570.960, 60.000],
+  ["M9", 614.160, 60.000],
+  ["M9", 657.360, 60.000],
+  ["M9", 9.360, 100.000],
+  ["M9", 52.560, 100.000],
+  ["M9", 95.760, 100.000],
+  ["M9", 138.960, 100.000],
+  ["M9", 182.160, 100.000],
+  ["M9", 225.360, 100.000],
+  ["M9", 268.560, 100.000],
+  ["M9", 290.160, 100.000],
+  ["M9", 333.360, 100.000],
+  ["M9", 376.560, 100.000],
+  ["M9", 419.760, 100.000],
+  ["M9", 462.960, 100.000],
+  ["M9", 506.160, 100.000],
+  ["M9", 549.360, 100.000],
+  ["M9", 570.960, 100.000],
+  ["M9", 614.160, 100.000],
+  ["M9", 657.360, 100.000],
+  ["M9", 9.360, 140.000],
+  ["M9", 52.560, 140.000],
+  ["M9", 95.760, 140.000],
+  ["M9", 138.960, 140.000],
+  ["M9", 182.160, 140.000],
+  ["M9", 225.360, 140.000],
+  ["M9", 268.560, 140.000],
+  ["M9", 290.160, 140.000],
+  ["M9", 333.360, 140.000],
+  ["M9", 376.560, 140.000],
+  ["M9", 419.760, 140.000],
+  ["M9", 462.960, 140.000],
+  ["M9", 506.160, 140.000],
+  ["M9", 549.360, 140.000],
+  ["M9", 570.960, 140.000],
+  ["M9", 614.160, 140.000],
+  ["M9", 657.360, 140.000],
+  ["M9", 9.360, 180.000],
+  ["M9", 52.560, 180.000],
+  ["M9", 95.760, 180.000],
+  ["M9", 138.960, 180.000],
+  ["M9", 182.160, 180.000],
+  ["M9", 225.360, 180.000],
+  ["M9", 268.560, 180.000],
+  ["M9", 290.160, 180.000],
+  ["M9", 333.360, 180.000],
+  ["M9", 376.560, 180.000],
+  ["M9", 419.760, 180.000],
+  ["M9", 462.960, 180.000],
+  ["M9", 506.160, 180.000],
+  ["M9", 549.360, 180.000],
+  ["M9", 570.960, 180.000],
+  ["M9", 614.160, 180.000],
+  ["M9", 657.360, 180.000],
+  ["M9", 9.360, 220.000],
+  ["M9", 52.560, 220.000],
+  ["M9", 95.760, 220.000],
+  ["M9", 138.960, 220.000],
+  ["M9", 182.160, 220.000],
+  ["M9", 225.360, 220.000],
+  ["M9", 268.560, 220.000],
+  ["M9", 290.160, 220.000],
+  ["M9", 333.360, 220.000],
+  ["M9", 376.560, 220.000],
+  ["M9", 419.760, 220.000],
+  ["M9", 462.960, 220.000],
+  ["M9", 506.160, 220.000],
+  ["M9", 549.360, 220.000],
+  ["M9", 570.960, 220.000],
+  ["M9", 614.160, 220.000],
+  ["M9", 657.360, 220.000],
+  ["M9", 9.360, 260.000],
+  ["M9", 52.560, 260.000],
+  ["M9", 95.760, 260.000],
+  ["M9", 138.960, 260.000],
+  ["M9", 182.160, 260.000],
+  ["M9", 225.360, 260.000],
+  ["M9", 268.560, 260.000],
+  ["M9", 290.160, 260.000],
+  ["M9", 333.360, 260.000],
+  ["M9", 376.560, 260.000],
+  ["M9", 419.760, 260.000],
+  ["M9", 462.960, 260.000],
+  ["M9", 506.160, 260.000],
+  ["M9", 549.360, 260.000],
+  ["M9", 570.960, 260.000],
+  ["M9", 614.160, 260.000],
+  ["M9", 657.360, 260.000],
+]
+sources.VSS = [
+  ["M9", 49.360, 40.000],
+  ["M9", 70.960, 40.000],
+  ["M9", 114.160, 40.000],
+  ["M9", 157.360, 40.000],
+  ["M9", 200.560, 40.000],
+  ["M9", 243.760, 40.000],
+  ["M9", 286.960, 40.000],
+  ["M9", 330.160, 40.000],
+  ["M9", 351.760, 40.000],
+  ["M9", 394.960, 40.000],
+  ["M9", 438.160, 40.000],
+  ["M9", 481.360, 40.000],
+  ["M9", 524.560, 40.000],
+  ["M9", 567.760, 40.000],
+  ["M9", 589.360, 40.000],
+  ["M9", 632.560, 40.000],
+  ["M9", 675.760, 40.000],
+  ["M9", 49.360, 80.000],
+  ["M9", 70.960, 80.000],
+  ["M9", 114.160, 80.000],
+  ["M9", 157.360, 80.000],
+  ["M9", 200.560, 80.000],
+  ["M9", 243.760, 80.000],
+  ["M9", 286.960, 80.000],
+  ["M9", 330.160, 80.000],
+  ["M9", 351.760, 80.000],
+  ["M9", 394.960, 80.000],
+  ["M9", 438.160, 80.000],
+  ["M9", 481.360, 80.000],
+  ["M9", 524.560, 80.000],
+  ["M9", 567.760, 80.000],
+  ["M9", 589.360, 80.000],
+  ["M9", 632.560, 80.000],
+  ["M9", 675.760, 80.000],
+  ["M9", 49.360, 120.000],
+  ["M9", 70.960, 120.000],
+  ["M9", 114.160, 120.000],
+  ["M9", 157.360, 120.000],
+  ["M9", 200.560, 120.000],
+  ["M9", 243.760, 120.000],
+  ["M9", 286.960, 120.000],
+  ["M9", 330.160, 120.000],
+  ["M9", 351.760, 120.000],
+  ["M9", 394.960, 120.000],
+  ["M9", 438.160, 120.000],
+  ["M9", 481.360, 120.000],
+  ["M9", 524.560, 120.000],
+  ["M9", 567.760, 120.000],
+  ["M9", 589.360, 120.000],
+  ["M9", 632.560, 120.000],
+  ["M9", 675.760, 120.000],
+  ["M9", 49.360, 160.000],
+  ["M9", 70.960, 160.000],
+  ["M9", 114.160, 160.000],
+  ["M9", 157.360, 160.000],
+  ["M9", 200.560, 160.000],
+  ["M9", 243.760, 160.000],
+  ["M9", 286.960, 160.000],
+  ["M9", 330.160, 160.000],
+  ["M9", 351.760, 160.000],
+  ["M9", 394.960, 160.000],
+  ["M9", 438.160, 160.000],
+  ["M9", 481.360, 160.000],
+  ["M9", 524.560, 160.000],
+  ["M9", 567.760, 160.000],
+  ["M9", 589.360, 160.000],
+  ["M9", 632.560, 160.000],
+  ["M9", 675.760, 160.000],
+  ["M9", 49.360, 200.000],
+  ["M9", 70.960, 200.000],
+  ["M9", 114.160, 200.000],
+  ["M9", 157.360, 200.000],
+  ["M9", 200.560, 200.000],
+  ["M9", 243.760, 200.000],
+  ["M9", 286.960, 200.000],
+  ["M9", 330.160, 200.000],
+  ["M9", 351.760, 200.000],
+  ["M9", 394.960, 200.000],
+  ["M9", 438.160, 200.000],
+  ["M9", 481.360, 200.000],
+  ["M9", 524.560, 200.000],
+  ["M9", 567.760, 200.000],
+  ["M9", 589.360, 200.000],
+  ["M9", 632.560, 200.000],
+  ["M9", 675.760, 200.000],
+  ["M9", 49.360, 240.000],
+  ["M9", 70.960, 240.000],
+  ["M9", 114.160, 240.000],
+  ["M9", 157.360, 240.000],
+  ["M9", 200.560, 240.000],
+  ["M9", 243.760, 240.000],
+  ["M9", 286.960, 240.000],
+  ["M9", 330.160, 240.000],
+  ["M9", 351.760, 240.000],
+  ["M9", 394.960, 240.000],
+  ["M9", 438.160, 240.000],
+  ["M9", 481.360, 240.000],
+  ["M9", 524.560, 240.000],
+  ["M9", 567.760, 240.000],
+  ["M9", 589.360, 240.000],
+  ["M9", 632.560, 240.000],
+  ["M9", 675.760, 240.000],
+]

@@ -1,0 +1,40 @@
+# Global route, antenna repair and timing repair on the global routes
+
+source flow/open.tcl
+run_hook grt
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Repair on the routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# Antennas
+if {[check_antennas -report_file $reports/grt_antennas.txt] > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $reports/grt_antennas_repaired.txt
+}
+
+# Reports
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/grt_wns.txt
+report_worst_slack -min > $reports/grt_whs.txt
+report_tns > $reports/grt_tns.txt
+report_clock_skew -digits 1 > $reports/grt_skew.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout input_pins} -digits 1 > $reports/grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+report_design_area > $reports/grt_area.txt
+
+save_stage
