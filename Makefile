@@ -221,7 +221,7 @@ signoff:
 	exit $$status
 
 # Continuous integration: each step prints CI PASS or CI FAIL with its name.
-# Run it as make -j2 ci: the top's flow waits for the routed lane, and the
+# Run it as make -j3 ci: the top's flow waits for the routed lane, and the
 # lane's checks and equivalence then run beside it.
 define ci_step
 ci-$(1):
@@ -231,6 +231,8 @@ ci-$(1):
 .PHONY: ci-$(1)
 ci: ci-$(1)
 endef
+$(eval $(call ci_step,function-top,signoff run signoff/tofd_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci-function-top))
+$(eval $(call ci_step,function-lane,signoff run signoff/tofd_lane.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci-function-lane))
 $(eval $(call ci_step,flow-lane,$(MAKE) tofd_lane-final))
 $(eval $(call ci_step,flow-top,$(MAKE) tofd_top-final))
 $(eval $(call ci_step,flow-checks-lane,$(MAKE) flow-checks-tofd_lane))
@@ -243,6 +245,7 @@ $(eval $(call ci_step,placed-slack,$(MAKE) check-slack))
 $(eval $(call ci_step,early-lane,signoff run signoff/tofd_lane.toml --early $(BUILD)/tofd_lane/place.def))
 $(eval $(call ci_step,early-top,signoff run signoff/tofd_top.toml --early $(BUILD)/tofd_top/place.def))
 ci-flow-top: ci-flow-lane
+ci-function-lane: ci-function-top
 ci-flow-checks-lane ci-equivalence-lane: ci-flow-lane
 ci-flow-checks-top ci-equivalence-top: ci-flow-top
 ci-floorplan-check ci-placed-slack ci-early-lane: ci-flow-lane

@@ -16,11 +16,17 @@ def lines(path):
     return [line.strip() for line in path.read_text().splitlines() if line.strip()]
 
 
-def pending_patterns(path):
+def pending_patterns(path, level):
+    """Endpoint patterns of the rows keyed flow_slack_LEVEL: the second word
+    holds the patterns, comma-separated, and the rest is the reason."""
     if not path.exists():
         return []
-    return [line.split("#")[0].strip() for line in path.read_text().splitlines()
-            if line.split("#")[0].strip()]
+    patterns = []
+    for line in path.read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) >= 2 and words[0] == f"flow_slack_{level}":
+            patterns += words[1].split(",")
+    return patterns
 
 
 def main():
@@ -32,7 +38,7 @@ def main():
 
     root = pathlib.Path(args.build) / args.level
     reports = root / "reports"
-    pending = pending_patterns(pathlib.Path(args.pending))
+    pending = pending_patterns(pathlib.Path(args.pending), args.level)
     results = []
 
     def check(name, faults):
