@@ -16,17 +16,33 @@ def lines(path):
     return [line.strip() for line in path.read_text().splitlines() if line.strip()]
 
 
-def pending_patterns(path, level):
-    """Endpoint patterns of the rows keyed flow_slack_LEVEL: the second word
+def pending_patterns(path, key):
+    """Endpoint patterns of the pending rows with this key: the second word
     holds the patterns, comma-separated, and the rest is the reason."""
     if not path.exists():
         return []
     patterns = []
     for line in path.read_text().splitlines():
         words = line.split("#")[0].split()
-        if len(words) >= 2 and words[0] == f"flow_slack_{level}":
+        if len(words) >= 2 and words[0] == key:
             patterns += words[1].split(",")
     return patterns
+
+
+def listed(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def unconstrained(path, patterns):
+    """Endpoints from the timer's list that no pending row names. The list's
+    header gives the count, which must equal the names that follow."""
+    items = lines(path)
+    if not items:
+        return []
+    header = re.fullmatch(r"Warning: There are (\d+) unconstrained endpoints\.", items[0])
+    if header is None or int(header.group(1)) != len(items) - 1:
+        return [f"unparsed list: {items[0]}"]
+    return [item for item in items[1:] if not listed(item, patterns)]
 
 
 def main():
@@ -38,13 +54,14 @@ def main():
 
     root = pathlib.Path(args.build) / args.level
     reports = root / "reports"
-    pending = pending_patterns(pathlib.Path(args.pending), args.level)
+    pending = pending_patterns(pathlib.Path(args.pending), f"flow_slack_{args.level}")
+    pending_unconstrained = pending_patterns(pathlib.Path(args.pending), f"flow_unconstrained_{args.level}")
     results = []
 
     def check(name, faults):
         results.append((name, faults))
 
-    check("unconstrained endpoints", lines(reports / "final_unconstrained.txt"))
+    check("unconstrained endpoints not pending", unconstrained(reports / "final_unconstrained.txt", pending_unconstrained))
 
     unmatched = []
     for log in ("cts", "grt", "drt", "final"):
@@ -63,7 +80,7 @@ def main():
     unlisted = []
     for line in lines(reports / "final_failing.txt"):
         endpoint = line.split()[-1]
-        if not any(fnmatch.fnmatchcase(endpoint, pattern) for pattern in pending):
+        if not listed(endpoint, pending):
             unlisted.append(line)
     check("negative slack not pending", unlisted)
 
