@@ -231,8 +231,10 @@ ci-$(1):
 .PHONY: ci-$(1)
 ci: ci-$(1)
 endef
-$(eval $(call ci_step,function-top,signoff run signoff/tofd_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci-function-top))
-$(eval $(call ci_step,function-lane,signoff run signoff/tofd_lane.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci-function-lane))
+# A comma would split the step's arguments, so the check list is a variable.
+FUNCTION_CHECKS := lock,design,bench,mutants
+$(eval $(call ci_step,function-top,signoff run signoff/tofd_top.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/ci-function-top))
+$(eval $(call ci_step,function-lane,signoff run signoff/tofd_lane.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/ci-function-lane))
 $(eval $(call ci_step,flow-lane,$(MAKE) tofd_lane-final))
 $(eval $(call ci_step,flow-top,$(MAKE) tofd_top-final))
 $(eval $(call ci_step,flow-checks-lane,$(MAKE) flow-checks-tofd_lane))
