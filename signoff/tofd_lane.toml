@@ -87,6 +87,17 @@ name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 # Crossings
+# The raw resets clear the lane-ready flag and its arming flop directly.
+# These are status flops, not a reset synchronizer: the arming flop holds
+# itself and enables the flag, and each domain reads the flag through its
+# own two-flop synchronizer (the entry for u_lane_ready.flag below).
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n"]
+to = ["u_lane_ready.armed", "u_lane_ready.flag"]
+modes = ["func"]
+reason = "asynchronous clear of the lane-ready flag and its arming flop, read only through synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n", "ring_rst_n"]
