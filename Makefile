@@ -226,7 +226,7 @@ signoff:
 define ci_step
 ci-$(1):
 	@mkdir -p $(BUILD)
-	@if $(2) > $(BUILD)/ci-$(1).log 2>&1; then echo "CI PASS $(1)"; \
+	@if ( $(2) ) > $(BUILD)/ci-$(1).log 2>&1; then echo "CI PASS $(1)"; \
 	  else tail -n 30 $(BUILD)/ci-$(1).log; echo "CI FAIL $(1)"; exit 1; fi
 .PHONY: ci-$(1)
 ci: ci-$(1)
@@ -245,7 +245,7 @@ $(eval $(call ci_step,floorplan-check-test,$(MAKE) test-check-floorplan))
 $(eval $(call ci_step,floorplan-check,$(MAKE) check-floorplan))
 $(eval $(call ci_step,placed-slack,$(MAKE) check-slack))
 $(eval $(call ci_step,early-lane,signoff run signoff/tofd_lane.toml --early $(BUILD)/tofd_lane/place.def))
-$(eval $(call ci_step,early-top,signoff run signoff/tofd_top.toml --early $(BUILD)/tofd_top/place.def))
+$(eval $(call ci_step,early-top,$(MAKE) lane-views && signoff run signoff/tofd_top.toml --early $(BUILD)/tofd_top/place.def))
 ci-flow-top: ci-flow-lane
 ci-function-lane: ci-function-top
 ci-flow-checks-lane ci-equivalence-lane: ci-flow-lane
