@@ -224,3 +224,29 @@ Open point
 The top's static IR drop against its 2% share depends on the bump array. The
 specification sets each rail's bumps about 40 um apart, and the first full
 sign-off run at the top measures the drop.
+
+Known weaknesses
+================
+
+These were found by reasoning and unit runs, have no fix yet, and stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Severity
+     - Status
+   * - The merge is a whole frame behind (AXI ready held low across a MARK)
+       while a lane joins. The joining lane's first token then pairs with the
+       other lanes' previous token, so its first frame's results go out one
+       frame early.
+     - moderate
+     - open; no bench case yet
+   * - A running lane that loses a MARK to corruption stays one frame behind
+       the others until a deskew error makes all lanes hunt again.
+     - moderate
+     - open; the bench corrupts a MARK only during the hunt
+   * - After a core reset during which a lane clock was stopped, the lane's
+       EB_STATUS fill range can take one stale value.
+     - minor
+     - open; masked for the stopped lane in ``clock_stop``
