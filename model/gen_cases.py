@@ -34,6 +34,8 @@ FLAG_COUNTERS = 1 << 4
 FLAG_HIST_BUSY = 1 << 5
 FLAG_SKP_DROPS = 1 << 6
 FLAG_LANE_STATUS = 1 << 7
+FLAG_RING_RESETS = 1 << 8
+FLAG_RESULT_COUNT = 1 << 9
 
 # Bench actions
 ACTION_LANE_RESET = 1
@@ -43,10 +45,14 @@ ACTION_ALL_RESETS = 4
 ACTION_CLOCK_STOP = 5
 ACTION_READY_HOLD = 6
 ACTION_STALLED_READ = 8
+ACTION_DOWN_READ = 9
+ACTION_STOP_RESET = 10
 
-# Ring accesses that take place before the stream, in words of leading IDLE
-RING_ACCESS_WORDS = 140
+# Resets at the start, and the ring accesses of the set-up that follow them
 RESET_RELEASE_PS = 100_000
+SETUP_START_PS = RESET_RELEASE_PS + 200_000
+RING_ACCESS_PS = 530_000
+LEAD_WORDS = 125
 # Words before a reset that the flush of a lane's buffers can take with it
 FLUSH_MARGIN = 80
 # Words a lane needs after its reset ends before a MARK is sure to be seen
@@ -111,6 +117,52 @@ def spot_packets(rng, slot, target, frame, pixels=16, event_words=(3, 8), event_
     return packets
 
 
+def fine_time_taps(t_fine):
+    """One pixel whose phase falls in the middle of quarter nanosecond t_fine of the wrap."""
+    turn = (t_fine + 0.5) / 40
+    pixel = tuple(min(max(int(round(2048 + 1500 * math.cos(2 * math.pi * (turn - quarter / 4)))), 0),
+                      4095) for quarter in range(4))
+    words = m.tap_words([pixel])
+    phase, _ = m.phase_of_taps(words)
+    if (phase * 40) >> 16 != t_fine:
+        raise ValueError(f"taps for t_fine {t_fine} give phase {phase}")
+    return [pixel]
+
+
+def peak_edge_spot(slot, spot, bin_index, spread):
+    """A spot whose peak bin and its upper neighbour tie, with its wrap on an edge.
+
+    The tie goes to the lower bin, and a single event lost from it moves the
+    peak up and the wrap by one, so every event of the bin shows in the beat.
+    With spread, the bin's events come one per word over eight words, so every
+    word of the EVENTS buffer counts.
+    """
+    if spread:
+        low = [[bin_index] if word % 4 == 0 else [None] * (word % 4) + [bin_index]
+               for word in range(8)]
+        low = [(events + [None] * 4)[:4] for events in low]
+        count = 8
+    else:
+        low = [[bin_index] * 4]
+        count = 4
+    packets = [m.open_packet(slot, spot)]
+    packets.append(m.events_packet(slot, [event for word in low for event in word]))
+    packets.append(m.events_packet(slot, [bin_index + 1] * count))
+    packets.append(m.taps_packet(slot, fine_time_taps((4 * bin_index - 16) % 40)))
+    packets.append(m.close_packet(slot))
+    return packets
+
+
+def peak_edge_frame(case, lane, frame, begin=0):
+    """Peak-edge spots on every bin but the last, then a CLOSE to each closed slot."""
+    packets = []
+    for bin_index in range(m.BINS - 1):
+        slot = bin_index % m.HIST_ENGINES
+        packets += peak_edge_spot(slot, lane * 128 + 64 + bin_index, bin_index, bin_index % 8 == 0)
+    packets += [m.close_packet(slot) for slot in range(m.HIST_ENGINES)]
+    return case.place(lane, frame, begin, None, packets, max_gap=0)
+
+
 def interleave(jobs):
     """Packets of several slots, round robin, each slot's own order kept."""
     packets = []
@@ -150,16 +202,27 @@ class Case:
         self.desk_errors = (0, 0)
         self.check_crc = [True] * m.LANES
         self.count_lanes = set()
+        self.check_word = None
+        self.adds_word = 0
+        self.adds_lanes = 0
 
-    def layout(self, frame_words, lead_words=160, tail_words=48):
-        """Frame starts; the leading IDLE also covers the ring accesses before traffic."""
-        position = lead_words + len(self.ring) * RING_ACCESS_WORDS
+    def layout(self, frame_words, lead_words=LEAD_WORDS, tail_words=48):
+        position = lead_words
         self.frame_start = []
         for length in frame_words:
             self.frame_start.append(position)
             position += length
         self.final_mark = position
         self.length = position + 1 + tail_words
+
+    def check_in_last_frame(self):
+        """Start the final register checks in the last frame.
+
+        The end-of-run status is read while the frame drains, and the lane
+        registers after it. Only for a case whose last frame holds no reset or
+        rejoin.
+        """
+        self.check_word = self.frame_start[-1] + 60
 
     # Placement
 
@@ -262,6 +325,8 @@ class Case:
                     header = data
                 elif word_type == m.EOP and header is not None:
                     kind, slot = header >> 30, (header >> 27) & 7
+                    if slot >= m.HIST_ENGINES and lane not in self.count_lanes:
+                        raise ValueError(f"{self.name}: lane {lane} slot {slot} has no engine")
                     if kind == m.EVENTS:
                         if slot in last_close and position - last_close[slot] < 5:
                             raise ValueError(f"{self.name}: lane {lane} slot reused too soon")
@@ -271,6 +336,24 @@ class Case:
                             raise ValueError(f"{self.name}: lane {lane} CLOSE too soon")
                         last_close[slot] = position
                     header = None
+
+    def setup_deadline(self):
+        """Transmit word of the first CLOSE's EOP; the ring set-up must be done by then."""
+        first = self.length
+        for lane in range(m.LANES):
+            header = None
+            for index, (word_type, data) in enumerate(self.logical(lane)):
+                if word_type == m.SOP:
+                    header = data
+                elif word_type == m.EOP and header is not None and header >> 30 == m.CLOSE:
+                    first = min(first, index)
+                    break
+        if not self.ring:
+            return 0xFFFFFFFF
+        deadline = m.transmit_index(first)
+        if SETUP_START_PS + len(self.ring) * RING_ACCESS_PS > deadline * WORD_PS:
+            raise ValueError(f"{self.name}: {len(self.ring)} set-up accesses run past the first CLOSE")
+        return deadline
 
     # Model
 
@@ -370,10 +453,13 @@ class Case:
                           f"{self.status_mask[lane]:02x}{self.status_value[lane]:02x}\n")
             out.write(f"{self.result_count & 0xFFFFFFFF:08x}{self.desk_errors[0]:04x}"
                       f"{self.desk_errors[1]:04x}{self.up_mask:02x}{self.up_value:02x}{0:04x}\n")
+        check_word = m.transmit_index(self.final_mark) + 60 if self.check_word is None \
+            else m.transmit_index(self.check_word)
         setup = [self.ppm & 0xFFFFFFFF, self.ready_pct, self.flags, len(self.beats),
                  RESET_RELEASE_PS, RESET_RELEASE_PS] + list(self.skews) + list(self.phases_ps) \
             + list(self.lane_release_ps) + [self.seed, m.transmit_index(self.frame_start[0]),
-               m.transmit_index(self.final_mark)]
+               m.transmit_index(self.final_mark), self.setup_deadline(), check_word,
+               self.adds_word, self.adds_lanes]
         with open(os.path.join(folder, "setup.hex"), "w") as out:
             out.write(HEADER + "\n")
             for value in setup:
@@ -384,12 +470,13 @@ class Case:
 
     # Configuration over the ring
 
-    def configure(self, cal_spots=(), cal_enable=False, params=None, hist_min=None, check=True):
+    def configure(self, cal_spots=(), cal_enable=False, params=None, hist_min=None, check=True,
+                  gates=None):
         stage = None
         shared_gain = self.rng.randint(3400, 4900)
-        for target in cal_spots:
+        for index, target in enumerate(cal_spots):
             gain = shared_gain
-            gate = self.rng.choice([0, 0, 0, 60, 200, 60000])
+            gate = self.rng.choice([0, 0, 0, 60, 200, 60000]) if gates is None else gates[index]
             cal = m.Calibration(target.phase_offset, gain, gate)
             self.cal[target.spot] = cal
             if stage != (cal.phase_offset, cal.gain):
@@ -420,10 +507,14 @@ def lane_targets(rng, lane, count, first=0):
     return [Target(rng, lane * 128 + first + k) for k in range(count)]
 
 
-def tracked_frame(case, lane, frame, targets, begin=0, end=None, pixels=16, **options):
+def tracked_frame(case, lane, frame, targets, begin=0, end=None, pixels=16, closes_last=False,
+                  **options):
     """One spot per slot, all slots at once, for the given targets."""
     jobs = [spot_packets(case.rng, slot, target, frame, pixels=pixels, **options)
             for slot, target in enumerate(targets)]
+    if closes_last:
+        return case.place(lane, frame, begin, end,
+                          interleave([job[:-1] for job in jobs]) + [job[-1] for job in jobs])
     return case.place(lane, frame, begin, end, interleave(jobs))
 
 
@@ -439,22 +530,55 @@ def core_phases(rng):
     return [int(round(k * WORD_PS / 12)) for k in rng.sample(range(12), m.LANES)]
 
 
+def short_taps_packets(rng, slot, target, frame):
+    """A one-pixel TAPS packet of the target's phase."""
+    return [p for p in spot_packets(rng, slot, target, frame, pixels=1, events=False)
+            if p[0][1] >> 30 == m.TAPS]
+
+
+def short_taps_frame(case, lane, frame, targets):
+    """One-pixel TAPS packets back to back, each right before its CLOSE, then after them."""
+    rng = case.rng
+    slots = range(len(targets))
+    packets = [m.open_packet(slot, targets[slot].spot) for slot in slots]
+    packets += [m.events_packet(slot, [rng.randrange(64) for _ in range(4)]) for slot in slots]
+    for slot in slots:
+        packets += short_taps_packets(rng, slot, targets[slot], frame)
+        packets.append(m.close_packet(slot))
+
+    # The last slot opens again while its engine still searches
+    order = list(slots)[-1:] + list(slots)[:-1]
+    packets += [m.open_packet(slot, targets[slot].spot) for slot in order]
+    for slot in slots:
+        packets += short_taps_packets(rng, slot, targets[slot], frame + 1)
+    packets += [m.events_packet(slot, [rng.randrange(64) for _ in range(8)]) for slot in slots]
+    packets += [m.close_packet(slot) for slot in slots]
+    return case.place(lane, frame, 0, None, packets, max_gap=0)
+
+
 def case_workload():
-    frames = 4
+    frames = 3
     case = Case("workload", 101, skews=[3, 17, 9, 24, 0, 12, 6, 21], ready_pct=85,
-                flags=FLAG_WORKLOAD | FLAG_HIST_BUSY)
+                flags=FLAG_WORKLOAD | FLAG_HIST_BUSY | FLAG_RESULT_COUNT)
     rng = case.rng
     case.phases_ps = core_phases(rng)
     targets = [lane_targets(rng, lane, m.HIST_ENGINES) for lane in range(m.LANES)]
-    case.configure(params=m.TrackerParams(24, 12, 48, 2048), hist_min={2: 6, 5: 3}, check=False)
-    case.layout([380] * frames)
-    for frame in range(frames):
+    case.configure(hist_min={2: 6, 5: 3}, check=False)
+
+    # Two frames of 16-pixel spots on every engine, the first with its CLOSEs
+    # after the set-up, then a frame of one-pixel TAPS packets on the same spots
+    case.layout([440, 440, 170])
+    for frame in range(frames - 1):
         for lane in range(m.LANES):
-            if lane == 1 and frame == 2:
+            if lane == 1 and frame == 1:
                 continue
-            tracked_frame(case, lane, frame, targets[lane], sensor_offset=False)
+            tracked_frame(case, lane, frame, targets[lane], closes_last=frame == 0,
+                          sensor_offset=False)
+    for lane in range(m.LANES):
+        short_taps_frame(case, lane, frames - 1, targets[lane])
 
     # Piled and spread events on one slot, then a reuse and a CLOSE right after its OPEN
+    last = m.HIST_ENGINES - 1
     pile = [m.open_packet(2, 1 * 128 + 40)]
     for _ in range(32):
         pile.append(m.events_packet(2, [20] * 32))
@@ -464,18 +588,21 @@ def case_workload():
     pile.append(m.events_packet(2, list(range(0, 64, 2))))
     pile.append(m.events_packet(2, [63] * 4 + [62] * 3 + [0] * 4))
     pile.append(m.close_packet(2))
-    pile.append(m.open_packet(3, 1 * 128 + 42))
-    pile.append(m.close_packet(3))
+    pile.append(m.open_packet(last, 1 * 128 + 42))
+    pile.append(m.close_packet(last))
     pile.append(m.open_packet(2, 1 * 128 + 43))
     pile.append(m.events_packet(2, [5, 5, 6, 6, 7, 7, 8, 8]))
     pile.append(m.close_packet(2))
-    case.place(1, 2, 0, None, pile, max_gap=0)
+    case.place(1, 1, 0, None, pile, max_gap=0)
+    case.check_in_last_frame()
     return case
 
 
 def case_backpressure():
     length = 260
-    case = Case("backpressure", 202, skews=[24, 0, 12, 5, 19, 8, 2, 15], ready_pct=70)
+    close_at = 190
+    case = Case("backpressure", 202, skews=[24, 0, 12, 5, 19, 8, 2, 15], ready_pct=70,
+                flags=FLAG_RESULT_COUNT)
     rng = case.rng
     case.phases_ps = core_phases(rng)
     case.layout([length] * 4)
@@ -486,11 +613,11 @@ def case_backpressure():
 
         # Spots opened with their data, then closed back to back
         jobs = [spot_packets(rng, slot, t, 1, pixels=4)[:-1] for slot, t in enumerate(targets[lane])]
-        case.place(lane, 1, 0, 150, interleave(jobs), max_gap=0)
+        case.place(lane, 1, 0, close_at, interleave(jobs), max_gap=0)
         closes = [m.close_packet(slot) for slot in range(m.HIST_ENGINES)]
         closes += [m.open_packet(0, extra[lane][0].spot), m.close_packet(0)]
         closes += [m.open_packet(1, extra[lane][1].spot), m.close_packet(1)]
-        case.place(lane, 1, 150, None, closes, max_gap=0)
+        case.place(lane, 1, close_at, None, closes, max_gap=0)
 
         # Results on both sides of a MARK
         jobs = [spot_packets(rng, slot, t, 2, pixels=4) for slot, t in enumerate(targets[lane][:2])]
@@ -498,46 +625,73 @@ def case_backpressure():
         tail = [p for slot, t in enumerate(targets[lane][2:], start=2)
                 for p in spot_packets(rng, slot, t, 2, pixels=2, event_words=(1, 2),
                                       event_packets=(1, 1))[:-1]]
-        case.place(lane, 2, 160, length - 5, tail, max_gap=0)
-        case.place(lane, 2, length - 5, None, [m.close_packet(2), m.close_packet(3)], max_gap=0)
+        last_closes = [m.close_packet(slot) for slot in range(2, m.HIST_ENGINES)]
+        case.place(lane, 2, 160, length - 1 - 2 * len(last_closes), tail, max_gap=0)
+        case.place(lane, 2, length - 1 - 2 * len(last_closes), None, last_closes, max_gap=0)
         jobs = [spot_packets(rng, slot, t, 3, pixels=2, event_words=(1, 2), event_packets=(1, 1))
                 for slot, t in enumerate(targets[lane][:2])]
         case.place(lane, 3, 0, None, interleave(jobs), max_gap=0)
-    case.event(case.frame_offset(1, 150) + 34, ACTION_READY_HOLD, 0, 100)
+    case.event(case.frame_offset(1, close_at) + 34, ACTION_READY_HOLD, 0, 100)
     case.event(case.frame_start[3] + 28, ACTION_READY_HOLD, 0, 200)
+    case.check_in_last_frame()
     return case
 
 
-def ppm_case(name, ppm, seed, frames, frame_words):
-    flags = FLAG_ELASTIC
-    if ppm < 0:
-        flags |= FLAG_SKP_ADDS | FLAG_LANE_STATUS
-    else:
-        flags |= FLAG_SKP_DROPS
+def ppm_case(name, ppm, seed, frame_words, flags, idle_lanes=(), tracked=None):
     case = Case(name, seed, ppm=ppm, skews=[0, 24, 8, 16, 24, 4, 20, 12], ready_pct=75,
-                flags=flags)
+                flags=FLAG_ELASTIC | flags)
     rng = case.rng
 
     # Lanes pair up on four phases: at this offset each phase sweeps the core cycle anyway
     case.phases_ps = [(k % 4) * WORD_PS // 4 + 137 for k in (0, 1, 2, 3, 1, 0, 3, 2)]
-    case.layout([frame_words] * frames)
+    case.layout(frame_words)
     targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
-    for frame in range(frames):
+    for frame in range(len(frame_words) if tracked is None else tracked):
         for lane in range(m.LANES):
-            tracked_frame(case, lane, frame, targets[lane], pixels=8)
+            if lane not in idle_lanes:
+                tracked_frame(case, lane, frame, targets[lane], pixels=8)
+    return case
+
+
+def case_ppm_minus():
+    """-300 ppm, with the register map tested during the traffic.
+
+    The lanes slip one word against the tick every 13.3 us, and the first SKP
+    add comes after about 31 us at best, at a lane phase of 1.6 ns. Lanes 0 to
+    2 take that phase and must each show an add; the bench reads them last.
+    The register map test and the final register reads fill the time. Lane 7
+    carries no packets, since the register map test changes its HIST_MIN_COUNT.
+    """
+    case = ppm_case("ppm_minus", -300, 111, [1250] * 2,
+                    FLAG_SKP_ADDS | FLAG_LANE_STATUS | FLAG_REGISTER_MAP | FLAG_RESULT_COUNT,
+                    idle_lanes=(7,))
+    case.phases_ps = [1600, 1600, 1600, 137, 1137, 2137, 3137, 2637]
+    case.adds_word = 31_200_000 // WORD_PS
+    case.adds_lanes = 0b111
+    return case
+
+
+def case_ppm_plus():
+    """+300 ppm; peak-edge spots on every bin run while the registers are read."""
+    case = ppm_case("ppm_plus", 300, 113, [250, 250, 970], FLAG_SKP_DROPS, tracked=2)
+    for lane in range(m.LANES):
+        peak_edge_frame(case, lane, 2)
+    case.check_word = case.frame_start[2] + 60
     return case
 
 
 def case_ppm_zero():
     """0 ppm with lanes at 0 and 24 words, phases over one word, resets and packet errors."""
-    frames = 5
+    frames = 4
     skews = [0, 24, 0, 24, 0, 24, 0, 24]
     case = Case("ppm_zero", 112, skews=skews, ready_pct=75,
                 flags=FLAG_ELASTIC | FLAG_COUNTERS)
     case.phases_ps = [int(round(k * WORD_PS / 12)) for k in (0, 1, 3, 4, 6, 7, 9, 10)]
     case.lane_release_ps = [RESET_RELEASE_PS + k * 667 for k in (0, 3, 1, 4, 2, 5, 0, 3)]
     rng = case.rng
-    case.layout([300] * frames)
+    held = 24
+    block = [150] + [40] * held + [150, 150]
+    case.layout([250] * frames + block * 2)
     targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
     resets = {(1, 1): 2667, (6, 2): 1333}
     for frame in range(frames):
@@ -545,8 +699,8 @@ def case_ppm_zero():
             if (lane, frame) in resets:
                 tracked_frame(case, lane, frame, targets[lane][:1], end=120 - FLUSH_MARGIN - 2,
                               pixels=2, event_packets=(1, 1), event_words=(1, 2))
-                poison = lane_targets(rng, lane, 2, first=100)
-                tracked_frame(case, lane, frame, poison, begin=190, end=270, pixels=3,
+                poison = lane_targets(rng, lane, 1, first=100)
+                tracked_frame(case, lane, frame, poison, begin=180, end=240, pixels=3,
                               event_packets=(1, 1), event_words=(1, 1))
                 continue
             crc_error = None
@@ -555,13 +709,29 @@ def case_ppm_zero():
             if frame == 2 and lane == 4:
                 crc_error = "taps"
             end = tracked_frame(case, lane, frame, targets[lane], pixels=6, crc_error=crc_error)
-            if frame in (1, 3) and lane in (3, 4):
+            if frame in (1, 2) and lane in (3, 4):
                 error_packets(case, lane, frame, end + 4)
 
     # A lane at 24 words and a lane at 0 words of skew leave and rejoin
     for (lane, frame), offset in resets.items():
         case.reset_lane(lane, case.frame_offset(frame, 120), 200_000, frame + 1, offset_ps=offset)
     case.count_lanes = {3, 4}
+
+    # While the registers are read, ready stays low from a frame of four results
+    # a lane into two dozen short frames. The results fill the pipeline to the
+    # port, and the end-of-frame tokens back up through the receive and result
+    # FIFOs into the lanes' token counters. Frames with results follow. The
+    # first hold ends when the counters have just started, at one or two
+    # tokens, and the second lets them reach about sixteen.
+    held_targets = [lane_targets(rng, lane, 4, first=20) for lane in range(m.LANES)]
+    for first, hold in ((frames, 3250), (frames + len(block), 6700)):
+        for lane in range(m.LANES):
+            tracked_frame(case, lane, first, held_targets[lane], pixels=2, event_packets=(1, 1),
+                          event_words=(1, 2))
+            for frame in (first + held + 1, first + held + 2):
+                tracked_frame(case, lane, frame, targets[lane], pixels=4)
+        case.event(case.frame_start[first], ACTION_READY_HOLD, 0, hold)
+    case.check_word = case.frame_start[frames] + 60
     return case
 
 
@@ -570,7 +740,7 @@ def error_packets(case, lane, frame, begin):
     spot = lane * 128 + 60
     bad = [
         [(m.DATA, 0x1234)],
-        m.packet(m.header_word(m.EVENTS, 5, 1, spot), [0x80808080]),
+        m.packet(m.header_word(m.EVENTS, m.HIST_ENGINES, 1, spot), [0x80808080]),
         m.packet(m.header_word(m.EVENTS, 1, 3, spot), [0x81818181, 0x82828282]),
         m.packet(m.header_word(m.EVENTS, 1, 0, spot), []),
         m.packet(m.header_word(m.TAPS, 1, 17, spot), [0] * 34),
@@ -639,53 +809,67 @@ def case_lane_reset():
 
 def case_core_reset():
     frames = 8
-    case = Case("core_reset", 505, skews=[12, 0, 24, 6, 18, 3, 21, 9], ready_pct=80)
+    case = Case("core_reset", 505, skews=[12, 0, 24, 6, 18, 3, 21, 9], ready_pct=80,
+                flags=FLAG_RESULT_COUNT)
     rng = case.rng
     case.phases_ps = core_phases(rng)
-    case.configure(params=m.TrackerParams(32, 4, 100, 512), check=False)
-    case.layout([220] * frames)
+    # A covariance start at the top of its range saturates the predicted P00,
+    # and in frame 1 the first spot of each lane jumps to a new target, so the
+    # gain's low bits show in the update.
+    case.configure(params=m.TrackerParams(4000, 2000, 1, 65535), check=False)
+    case.layout([300] + [180] * (frames - 1))
     targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    jumped = [[Target(rng, lane * 128)] + targets[lane][1:] for lane in range(m.LANES)]
     quiet = {2, 3, 5, 6}
     for frame in range(frames):
         for lane in range(m.LANES):
             if frame not in quiet:
-                tracked_frame(case, lane, frame, targets[lane], pixels=4)
+                tracked_frame(case, lane, frame, jumped[lane] if frame == 1 else targets[lane],
+                              begin=170 if frame == 0 else 0, pixels=4, closes_last=frame == 0)
 
     # Released well before a MARK, then released a few words before one
-    case.reset_core(case.frame_offset(2, 100), 1_000_000, 4)
-    case.reset_core(case.frame_offset(5, 100), 460_000, 7, offset_ps=1000)
+    case.reset_core(case.frame_offset(2, 100), 600_000, 4)
+    case.reset_core(case.frame_offset(5, 60), 460_000, 7, offset_ps=1000)
     case.desk_errors = (0, 1)
+    case.check_in_last_frame()
     return case
 
 
 def case_ring_reset():
     frames = 3
-    traffic = 6
+    traffic = 3
     case = Case("ring_reset", 606, skews=[2, 9, 24, 0, 13, 20, 7, 16], ready_pct=60,
-                flags=FLAG_REGISTER_MAP)
+                flags=FLAG_RING_RESETS)
     rng = case.rng
     case.phases_ps = core_phases(rng)
     targets = [lane_targets(rng, lane, 1) for lane in range(traffic)]
     offset = rng.randrange(65536)
     for lane in targets:
         lane[0].phase_offset = offset
-    case.configure(cal_spots=[lane[0] for lane in targets], cal_enable=True, check=False)
+    case.configure(cal_spots=[lane[0] for lane in targets], cal_enable=True, check=False,
+                   gates=[0, 200, 60000])
 
-    # The register map test reads two registers before the set-up and runs the
-    # rest during the traffic; lane 7 carries none, as its HIST_MIN_COUNT changes.
-    case.layout([1250] * frames, lead_words=160 + 2 * RING_ACCESS_WORDS)
+    # The calibration set-up runs before the traffic, the ring resets during it
+    lead = math.ceil((SETUP_START_PS + len(case.ring) * RING_ACCESS_PS) / WORD_PS)
+    case.layout([320] * frames, lead_words=lead)
     for frame in range(frames):
         for lane in range(traffic):
             tracked_frame(case, lane, frame, targets[lane], pixels=6)
+    case.check_in_last_frame()
     return case
 
 
 def case_min_resets():
     frames = 8
-    case = Case("min_resets", 707, skews=[7, 24, 0, 15, 3, 19, 11, 24], ready_pct=80)
+    case = Case("min_resets", 707, skews=[7, 24, 0, 15, 3, 19, 11, 24], ready_pct=80,
+                flags=FLAG_RESULT_COUNT)
     rng = case.rng
     case.phases_ps = core_phases(rng)
-    case.layout([200] * frames)
+
+    # Each reset leaves room for the accesses after it, two after a core reset and
+    # one after the others, and a core reset comes late enough after a MARK for
+    # the frame's last beat to leave.
+    case.layout([240] * frames)
     targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
     quiet = {4, 6}
     lane_resets = {(2, 1): 500, (5, 2): 3500}
@@ -701,11 +885,12 @@ def case_min_resets():
     for (lane, frame), offset in lane_resets.items():
         case.reset_lane(lane, case.frame_offset(frame, 130), 64_000, frame + 1, offset_ps=offset)
     case.event(case.frame_offset(3, 80), ACTION_RING_RESET, 0, 64_000, 1700)
-    case.event(case.frame_offset(5, 60), ACTION_RING_RESET, 0, 64_000, 6900)
+    case.event(case.frame_offset(5, 160), ACTION_RING_RESET, 0, 64_000, 6900)
     case.reset_core(case.frame_offset(4, 100), 64_000, 5, offset_ps=300)
-    case.reset_core(case.frame_offset(6, 100), 64_000, 7, offset_ps=2300, action=ACTION_ALL_RESETS)
+    case.reset_core(case.frame_offset(6, 110), 64_000, 7, offset_ps=2300, action=ACTION_ALL_RESETS)
     for lane in range(m.LANES):
         case.check_crc[lane] = False
+    case.check_in_last_frame()
     return case
 
 
@@ -714,15 +899,23 @@ def case_clock_stop():
     case = Case("clock_stop", 808, skews=[4, 24, 9, 0, 17, 12, 21, 6], ready_pct=80)
     rng = case.rng
     case.phases_ps = core_phases(rng)
-    case.layout([240] * frames, lead_words=300)
+    case.layout([240] * frames, lead_words=750)
     targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
 
-    # Lane 3 starts with its clock stopped through every reset and 1.6 us after
-    case.event(0, ACTION_CLOCK_STOP, 3, RESET_RELEASE_PS + 1_600_000, 0)
-    case.event(290, ACTION_STALLED_READ, 3, 0, 0)
+    # Lane 3 starts with its clock stopped through every reset and stays so
+    # through its stalled accesses, 4.4 us, then joins at frame 2. Every other
+    # lane runs first, so that its register crossing is idle, then its clock
+    # stops and its reset is held for 2.5 us. Each lane's ring node must refuse
+    # a lane-domain access at once meanwhile.
+    case.event(0, ACTION_CLOCK_STOP, 3, RESET_RELEASE_PS + 4_400_000, 0)
+    for lane in range(m.LANES):
+        if lane != 3:
+            case.event(60, ACTION_STOP_RESET, lane, 2_500_000, 0)
+        case.event(62 + lane, ACTION_DOWN_READ, lane, 0, 0)
+    case.event(700, ACTION_STALLED_READ, 3, 0, 0)
     poison = lane_targets(rng, 3, 1, first=100)
     tracked_frame(case, 3, 0, poison, pixels=2, event_packets=(1, 1), event_words=(1, 1))
-    case.lane_down(3, 0, 1, reset=True)
+    case.lane_down(3, 0, 2, reset=True)
 
     # Lane 6 stops in mid-run, a ring access to it times out, then its reset
     quiet = {2, 3, 4, 5}
@@ -741,17 +934,18 @@ def case_clock_stop():
     case.status_mask[6] = 0x7
     case.check_crc[6] = False
     case.desk_errors = (0, 0xFFFF)
+    case.check_in_last_frame()
     return case
 
 
 def case_r7_window():
-    frames = 6
+    frames = 4
     case = Case("r7_window", 909, skews=[24, 3, 17, 0, 24, 9, 14, 25], ready_pct=80)
     rng = case.rng
     case.phases_ps = core_phases(rng)
     case.layout([180] * frames)
     targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
-    first = 4
+    first = 2
     for frame in range(first, frames):
         for lane in (0, 1, 2, 3, 4, 5):
             tracked_frame(case, lane, frame, targets[lane], pixels=4)
@@ -765,14 +959,15 @@ def case_r7_window():
     case.up_mask = 0x7F
     case.up_value = 0x3F
     case.desk_errors = (2, 0xFFFF)
+    case.check_in_last_frame()
     return case
 
 
 CASES = {
     "workload": case_workload,
-    "ppm_minus": lambda: ppm_case("ppm_minus", -300, 111, 3, 1300),
+    "ppm_minus": case_ppm_minus,
     "ppm_zero": case_ppm_zero,
-    "ppm_plus": lambda: ppm_case("ppm_plus", 300, 113, 2, 600),
+    "ppm_plus": case_ppm_plus,
     "backpressure": case_backpressure,
     "lane_reset": case_lane_reset,
     "core_reset": case_core_reset,

@@ -1,5 +1,7 @@
 """Bit-exact reference model of the tofd result path, from lane words to AXI beats."""
 
+import os
+import re
 import zlib
 
 # Word types
@@ -9,7 +11,18 @@ RESERVED = (6, 7)
 # Packet kinds
 OPEN, CLOSE, EVENTS, TAPS = range(4)
 
-HIST_ENGINES = 4
+
+def package_constant(name):
+    """A constant of tofd_pkg, so the model follows the RTL's build size."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tofd_pkg.sv")
+    with open(path) as source:
+        match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", source.read())
+    if match is None:
+        raise ValueError(f"{name} not found in {path}")
+    return int(match.group(1))
+
+
+HIST_ENGINES = package_constant("HIST_ENGINES")
 LANES = 8
 BINS = 64
 BIN_MAX = 1023

@@ -39,6 +39,9 @@ module ring_host
   int result_cycles;
   int timer;
   int reset_cycles = 0;
+  logic last_rst_n = 1'b0;
+  logic [31:0] last_rdata;
+  logic last_error;
 
   initial begin
     req_valid = 1'b0;
@@ -120,7 +123,17 @@ module ring_host
       if (!rst_n && reset_cycles > 4 && req_ready === 1'b1) begin
         fail("ring: ring_req_ready high during ring reset");
       end
+
+      // Read data and error hold from one response to the next
+      if (rst_n && last_rst_n && rsp_valid !== 1'b1
+          && {rsp_rdata, rsp_error} !== {last_rdata, last_error}) begin
+        fail($sformatf("ring: response fields changed between responses (%08h %0b, were %08h %0b)",
+                       rsp_rdata, rsp_error, last_rdata, last_error));
+      end
     end
+    last_rst_n <= rst_n;
+    last_rdata <= rsp_rdata;
+    last_error <= rsp_error;
   end
 
   task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,

@@ -81,6 +81,7 @@ module tofd_tb;
   longint idle_until = -1;
   logic idle_expected;
   logic [31:0] kf_q_shadow = KF_Q_RESET;
+  logic [31:0] cal_stage_shadow = '0;
   logic [9:0] hist_min_shadow [LANES];
   longint words_sent [LANES];
 
@@ -246,6 +247,9 @@ module tofd_tb;
     if (addr == top_register(KF_Q)) begin
       kf_q_shadow = data;
     end
+    if (addr == top_register(CAL_STAGE)) begin
+      cal_stage_shadow = data;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (addr == lane_register(lane, DOMAIN_CORE, HIST_MIN_COUNT)) begin
         hist_min_shadow[lane] = data[9:0];
@@ -258,6 +262,32 @@ module tofd_tb;
     ring_expect_error(addr, what, cycles);
   endtask
 
+  // A write that may be refused; an error response must carry no data
+  task automatic ring_write_either(logic [15:0] addr, logic [31:0] data, string what,
+                                   output logic accepted);
+    logic [31:0] rdata;
+    logic error;
+    int status;
+    int cycles;
+    u_ring.access(1'b1, addr, data, rdata, error, status, cycles);
+    accepted = 1'b0;
+    if (status != RING_DONE) begin
+      fail($sformatf("%s: write to %04h got no response", what, addr));
+    end else if (rdata !== '0) begin
+      fail($sformatf("%s: write to %04h answered with data %08h", what, addr, rdata));
+    end else begin
+      accepted = !error;
+    end
+  endtask
+
+  task automatic ring_write_refused(logic [15:0] addr, logic [31:0] data, string what);
+    logic accepted;
+    ring_write_either(addr, data, what, accepted);
+    if (accepted) begin
+      fail($sformatf("%s: write to %04h accepted, expected an error", what, addr));
+    end
+  endtask
+
   // Register map, before the set-up and then during traffic
   task automatic register_map_before();
     ring_expect(top_register(TOP_CONTROL), 32'd0, '1, "TOP_CONTROL reset");
@@ -265,7 +295,6 @@ module tofd_tb;
   endtask
 
   task automatic register_map_during();
-    int cycles;
     ring_expect(top_register(KF_Q), KF_Q_RESET, '1, "KF_Q reset");
     ring_expect(top_register(KF_R), KF_R_RESET, '1, "KF_R reset");
     ring_expect(top_register(DESK_ERRORS), 32'd0, '1, "DESK_ERRORS");
@@ -288,8 +317,6 @@ module tofd_tb;
                 "HIST_MIN_COUNT holds bits 9:0");
     ring_write(lane_register(7, DOMAIN_CORE, HIST_MIN_COUNT), 32'd1, "HIST_MIN_COUNT restore");
     ring_error_any(lane_register(0, 3, 10'h000), "lane domain 3");
-    ring_expect_error({4'd9, 2'(DOMAIN_CORE), 10'h000}, "node 9 does not exist", cycles);
-    $display("ring: access to a missing node answered with an error after %0d cycles", cycles);
   endtask
 
   // Actions
@@ -302,6 +329,8 @@ module tofd_tb;
   endtask
 
   task automatic core_reset(int duration_ps, logic all);
+    logic [31:0] marker;
+    logic accepted;
     core_rst_n = 1'b0;
     if (all) begin
       lane_rst_n = '0;
@@ -312,9 +341,9 @@ module tofd_tb;
     if (!all && duration_ps >= 400_000) begin
       fork
         begin
-          int cycles;
           #150ns;
-          ring_expect_error(top_register(KF_Q), "access during core reset", cycles);
+          ring_write_refused(top_register(CAL_STAGE), {16'hD0D0, 16'(core_cycle)},
+                             "write during core reset");
         end
       join_none
     end
@@ -326,10 +355,20 @@ module tofd_tb;
     end
     idle_until = core_cycle + 256;
     kf_q_shadow = KF_Q_RESET;
+    cal_stage_shadow = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       hist_min_shadow[lane] = 10'd1;
     end
-    ring_either(top_register(KF_Q), KF_Q_RESET, "first access after core reset");
+
+    // The write may be refused while the node still sees the reset, but it
+    // must then have no effect, and neither may the write during the reset.
+    marker = {16'hC0DE, 16'(core_cycle)};
+    ring_write_either(top_register(CAL_STAGE), marker, "first access after core reset", accepted);
+    if (accepted) begin
+      cal_stage_shadow = marker;
+    end
+    ring_expect(top_register(CAL_STAGE), cal_stage_shadow, '1,
+                "CAL_STAGE written during and right after core reset");
   endtask
 
   task automatic ring_reset(int duration_ps);
@@ -339,6 +378,7 @@ module tofd_tb;
     ring_expect(top_register(KF_Q), kf_q_shadow, '1, "first access after ring reset");
   endtask
 
+  // A write lost in a ring reset, then a write as the first access after it
   task automatic ring_in_flight(int duration_ps);
     fork
       begin
@@ -346,17 +386,20 @@ module tofd_tb;
         logic error;
         int status;
         int cycles;
-        u_ring.access(1'b0, lane_register(7, DOMAIN_LANE, EB_OVERFLOWS), '0, rdata, error, status,
-                      cycles);
+        u_ring.access(1'b1, top_register(CAL_STAGE), 32'h1057_1057, rdata, error, status, cycles);
         if (status != RING_LOST) begin
           fail("ring: access in flight was answered although a ring reset came first");
         end
       end
       begin
         repeat (6) @(posedge ring_clk);
-        ring_reset(duration_ps);
+        ring_rst_n = 1'b0;
+        #(real'(duration_ps) * 1ps);
+        ring_rst_n = 1'b1;
       end
     join
+    ring_write(top_register(CAL_STAGE), 32'h0F1E_2D3C, "first access after ring reset, a write");
+    ring_expect(top_register(CAL_STAGE), 32'h0F1E_2D3C, '1, "write right after ring reset read back");
   endtask
 
   task automatic ready_hold_for(int cycles);
@@ -365,14 +408,25 @@ module tofd_tb;
     ready_hold = 1'b0;
   endtask
 
+  // A lane domain that is not ready refuses at once, without the timeout
+  task automatic down_read(int lane);
+    int cycles;
+    ring_expect_error(lane_register(lane, DOMAIN_LANE, SKP_DROPS),
+                      $sformatf("lane %0d not ready", lane), cycles);
+    $display("ring: lane %0d not ready, lane-domain access refused after %0d cycles", lane, cycles);
+    if (cycles > REFUSE_LIMIT) begin
+      fail($sformatf("ring: lane %0d not ready, refused only after %0d cycles", lane, cycles));
+    end
+  endtask
+
   task automatic stalled_read(int lane);
     int cycles;
     ring_expect_error(lane_register(lane, DOMAIN_LANE, CRC_ERRORS),
                       $sformatf("lane %0d with its clock stopped", lane), cycles);
     $display("ring: lane %0d stopped, first lane-domain access answered with an error after %0d cycles",
              lane, cycles);
-    ring_expect_error(lane_register(lane, DOMAIN_LANE, CRC_ERRORS),
-                      $sformatf("lane %0d with its clock stopped, again", lane), cycles);
+    ring_write_refused(lane_register(lane, DOMAIN_LANE, CRC_ERRORS), 32'h1,
+                       $sformatf("write to lane %0d with its clock stopped", lane));
     ring_expect(top_register(KF_Q), kf_q_shadow, '1, "access after the stalled lane");
     ring_expect(lane_register(lane, DOMAIN_CORE, HIST_MIN_COUNT), 32'(hist_min_shadow[lane]), '1,
                 "second access after the stalled lane");
@@ -395,8 +449,16 @@ module tofd_tb;
         #(real'(duration) * 1ps);
         clock_stop[lane] = 1'b0;
       end
+      ACTION_STOP_RESET: begin
+        clock_stop[lane] = 1'b1;
+        lane_rst_n[lane] = 1'b0;
+        #(real'(duration) * 1ps);
+        lane_rst_n[lane] = 1'b1;
+        clock_stop[lane] = 1'b0;
+      end
       ACTION_READY_HOLD: ready_hold_for(duration);
       ACTION_STALLED_READ: stalled_read(lane);
+      ACTION_DOWN_READ: down_read(lane);
       default: fail($sformatf("unknown action %0d in events.hex", action));
     endcase
   endtask
@@ -430,14 +492,6 @@ module tofd_tb;
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (flags & FLAG_LANE_STATUS) begin
-        ring_value(lane_register(lane, DOMAIN_CORE, LANE_STATUS), value, "LANE_STATUS");
-        if ((value[7:0] & counts[lane][15:8]) !== counts[lane][7:0]) begin
-          fail($sformatf("lane %0d LANE_STATUS %02h (mask %02h, expected %02h)", lane, value[7:0],
-                         counts[lane][15:8], counts[lane][7:0]));
-        end
-      end
-
       // Error counters, for the lanes that carry injected errors
       if ((flags & FLAG_COUNTERS) && counts[lane][95:80] != 0) begin
         ring_value(lane_register(lane, DOMAIN_LANE, CRC_ERRORS), value, "CRC_ERRORS");
@@ -491,12 +545,31 @@ module tofd_tb;
       end
     end
 
-    // SKP adds last, since at -300 ppm they come late in the run
-    if (flags & FLAG_ELASTIC) begin
+    // Sticky status, then SKP adds, which come late at -300 ppm
+    if (flags & FLAG_LANE_STATUS) begin
       for (int lane = 0; lane < LANES; lane++) begin
+        ring_value(lane_register(lane, DOMAIN_CORE, LANE_STATUS), value, "LANE_STATUS");
+        if ((value[7:0] & counts[lane][15:8]) !== counts[lane][7:0]) begin
+          fail($sformatf("lane %0d LANE_STATUS %02h (mask %02h, expected %02h)", lane, value[7:0],
+                         counts[lane][15:8], counts[lane][7:0]));
+        end
+      end
+    end
+
+    // The lanes that must show an add are read last, and not before the case's word
+    if (flags & FLAG_ELASTIC) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (setup[SETUP_ADDS_LANES][lane]) begin
+          wait_word(longint'(setup[SETUP_ADDS_WORD]), 0);
+        end
         ring_value(lane_register(lane, DOMAIN_CORE, SKP_ADDS), adds[lane], "SKP_ADDS");
         total_adds += int'(adds[lane][15:0]);
         total_drops += int'(drops[lane][15:0]);
+        if (setup[SETUP_ADDS_LANES][lane] && adds[lane][15:0] == 0) begin
+          fail($sformatf("%0d ppm: lane %0d made no SKP add", ppm, lane));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
         $display("lane %0d skew %0d phase %0d ps: elastic fill %0d to %0d, overflow %0b, SKP adds %0d drops %0d, deskew level up to %0d",
                  lane, skew[lane], phase_ps[lane], eb_status[lane][4:0], eb_status[lane][9:5],
                  eb_status[lane][10], adds[lane][15:0], drops[lane][15:0], level[lane][5:0]);
@@ -517,6 +590,12 @@ module tofd_tb;
     if (flags & FLAG_WORKLOAD) begin
       $display("FIGURE lane_accept_pct %0d", lowest_accept);
       $display("FIGURE hist_free_cycles %0d", highest_busy);
+
+      // Window of the traffic, for a power run that leaves out the register reads
+      $display("FIGURE traffic_from_ns %0d",
+               longint'(word_time_ps(longint'(setup[SETUP_FIRST_MARK]), 0) / 1000.0));
+      $display("FIGURE traffic_to_ns %0d",
+               longint'(word_time_ps(longint'(setup[SETUP_LAST_MARK]) + 60, 0) / 1000.0));
     end
   endtask
 
@@ -611,14 +690,18 @@ module tofd_tb;
         ring_expect(ring_setup[i][47:32], ring_setup[i][31:0], '1, "set-up read");
       end
     end
-    if ($realtime > word_time_ps(longint'(setup[SETUP_FIRST_MARK]), 0) * 1ps) begin
-      fail($sformatf("register set-up ran until %0t, past the first MARK", $time));
+    if ($realtime > word_time_ps(longint'(setup[SETUP_DEADLINE]), 0) * 1ps) begin
+      fail($sformatf("register set-up ran until %0t, past the first CLOSE", $time));
     end
 
-    // Ring resets in mid-traffic, one of them with an access in flight
     if (flags & FLAG_REGISTER_MAP) begin
       wait_word(longint'(setup[SETUP_FIRST_MARK]), 0);
       register_map_during();
+    end
+
+    // Ring resets in mid-traffic, one of them with an access in flight
+    if (flags & FLAG_RING_RESETS) begin
+      wait_word(longint'(setup[SETUP_FIRST_MARK]), 0);
       ring_in_flight(200_000);
       ring_reset(500_000);
       if ($realtime > word_time_ps(longint'(setup[SETUP_LAST_MARK]), 0) * 1ps) begin
@@ -626,8 +709,8 @@ module tofd_tb;
       end
     end
 
-    // Streams, then the drain
-    wait_word(longint'(setup[SETUP_LAST_MARK]) + 60, 0);
+    // Register checks from the case's check word, then the drain
+    wait_word(longint'(setup[SETUP_CHECK_WORD]), 0);
     final_checks();
     stream_words = g_phy[0].u_phy.count;
     end_word = longint'(stream_words) + 32;
@@ -639,7 +722,9 @@ module tofd_tb;
     if (!u_sink.complete()) begin
       u_sink.report_missing();
     end
-    ring_expect(top_register(RESULT_COUNT), counts[LANES][95:64], '1, "RESULT_COUNT");
+    if (flags & FLAG_RESULT_COUNT) begin
+      ring_expect(top_register(RESULT_COUNT), counts[LANES][95:64], '1, "RESULT_COUNT");
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -7,7 +7,7 @@ package tofd_tb_pkg;
   localparam int MAX_FRAMES = 256;
   localparam int MAX_EVENTS = 64;
   localparam int MAX_RING = 128;
-  localparam int SETUP_WORDS = 33;
+  localparam int SETUP_WORDS = 37;
   localparam int SKP_INTERVAL = 512;
 
   // Word types
@@ -27,6 +27,10 @@ package tofd_tb_pkg;
   localparam int SETUP_SEED = 30;
   localparam int SETUP_FIRST_MARK = 31;
   localparam int SETUP_LAST_MARK = 32;
+  localparam int SETUP_DEADLINE = 33;
+  localparam int SETUP_CHECK_WORD = 34;
+  localparam int SETUP_ADDS_WORD = 35;
+  localparam int SETUP_ADDS_LANES = 36;
 
   localparam int FLAG_WORKLOAD = 1 << 0;
   localparam int FLAG_ELASTIC = 1 << 1;
@@ -36,6 +40,8 @@ package tofd_tb_pkg;
   localparam int FLAG_HIST_BUSY = 1 << 5;
   localparam int FLAG_SKP_DROPS = 1 << 6;
   localparam int FLAG_LANE_STATUS = 1 << 7;
+  localparam int FLAG_RING_RESETS = 1 << 8;
+  localparam int FLAG_RESULT_COUNT = 1 << 9;
 
   // events.hex actions
   localparam int ACTION_LANE_RESET = 1;
@@ -45,11 +51,16 @@ package tofd_tb_pkg;
   localparam int ACTION_CLOCK_STOP = 5;
   localparam int ACTION_READY_HOLD = 6;
   localparam int ACTION_STALLED_READ = 8;
+  localparam int ACTION_DOWN_READ = 9;
+  localparam int ACTION_STOP_RESET = 10;
 
   // Ring host outcomes
   localparam int RING_DONE = 0;
   localparam int RING_LOST = 1;
   localparam int RING_SILENT = 2;
+
+  // A node refuses an access to a domain that is down within one lap of the ring
+  localparam int REFUSE_LIMIT = 64;
 
   // Register map
   localparam int DOMAIN_CORE = 1;
