@@ -242,6 +242,7 @@ $(eval $(call ci_step,flow-checks-top,$(MAKE) flow-checks-tofd_top))
 $(eval $(call ci_step,equivalence-lane,$(MAKE) equivalence-tofd_lane))
 $(eval $(call ci_step,equivalence-top,$(MAKE) equivalence-tofd_top))
 $(eval $(call ci_step,floorplan-check-test,$(MAKE) test-check-floorplan))
+$(eval $(call ci_step,own-checks-test,$(MAKE) test-checks))
 $(eval $(call ci_step,floorplan-check,$(MAKE) check-floorplan))
 $(eval $(call ci_step,placed-slack,$(MAKE) check-slack))
 $(eval $(call ci_step,early-lane,signoff run signoff/tofd_lane.toml --early $(BUILD)/tofd_lane/place.def))
@@ -249,7 +250,7 @@ $(eval $(call ci_step,early-top,$(MAKE) lane-views && signoff run signoff/tofd_t
 ci-flow-top: ci-flow-lane
 ci-function-lane: ci-function-top
 ci-flow-checks-lane ci-equivalence-lane: ci-flow-lane
-ci-flow-checks-top ci-equivalence-top: ci-flow-top
+ci-flow-checks-top ci-equivalence-top ci-own-checks-test: ci-flow-top
 ci-floorplan-check ci-placed-slack ci-early-lane: ci-flow-lane
 ci-floorplan-check ci-placed-slack ci-early-top: ci-flow-top
 
