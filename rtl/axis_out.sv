@@ -42,7 +42,6 @@ module axis_out (
   logic        port_pop;
   logic        port_free;
   logic        port_load;
-  logic        port_clk;
 
   // Input side
   // A beat with nothing held, or a mark with nothing held, needs no queue
@@ -75,8 +74,8 @@ module axis_out (
   end
 
   // Port register and spare entry
-  // m_axis_tready reaches only the port register's gate enable and the two
-  // valid flops, all placed at the north-edge pins.
+  // m_axis_tready reaches only the port register's load enable and the
+  // two valid flops, all placed at the north-edge pins.
   assign port_pop = m_axis_tvalid & m_axis_tready;
   assign port_free = ~m_axis_tvalid | m_axis_tready;
   assign port_load = port_free & (spare_valid | push);
@@ -112,18 +111,13 @@ module axis_out (
     spare_last <= push_last;
   end
 
-  clock_gate u_port_gate (
-    .clk(clk),
-    .enable(port_load),
-    .scan_en(scan_en),
-    .clk_gated(port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    if (spare_valid) begin
-      m_axis_tdata <= spare_beat;
-    end else begin
-      m_axis_tdata <= hold_beat;
+  // The port register loads through a D-input enable, not a clock gate:
+  // its enable comes from m_axis_tready, and a clock gate sits early in the
+  // tree with a long setup time, which left that input too little of its
+  // half-cycle budget.
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      m_axis_tdata <= spare_valid ? spare_beat : hold_beat;
     end
   end
 
