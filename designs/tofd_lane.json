@@ -76,7 +76,8 @@
       "+test=min_resets",
       "+test=clock_stop",
       "+test=backpressure",
-      "+test=r7_window"
+      "+test=r7_window",
+      "+test=rejoin_hold"
     ],
     "instance": "dut.u_lane0"
   },

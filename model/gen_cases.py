@@ -47,6 +47,7 @@ ACTION_READY_HOLD = 6
 ACTION_STALLED_READ = 8
 ACTION_DOWN_READ = 9
 ACTION_STOP_RESET = 10
+ACTION_MIN_REWRITE = 11
 
 # Resets at the start, and the ring accesses of the set-up that follow them
 RESET_RELEASE_PS = 100_000
@@ -200,6 +201,7 @@ class Case:
         self.up_mask = 0xFF
         self.up_value = 0xFF
         self.desk_errors = (0, 0)
+        self.full_lanes = 0
         self.check_crc = [True] * m.LANES
         self.count_lanes = set()
         self.check_word = None
@@ -394,10 +396,8 @@ class Case:
             lane_results.append(model.results)
             self.format_range.append((model.format_errors,
                                       model.format_errors + model.format_errors_extra))
-            bad = sum(1 for index in range(crc_from, len(stream))
-                      if stream[index][0] == m.EOP and not verdicts[index])
-            stray = m.stray_eops(stream[crc_from:])
-            self.crc_count.append((bad - stray, bad) if self.check_crc[lane] else None)
+            crc = m.crc_errors(stream[crc_from:])
+            self.crc_count.append((crc, crc) if self.check_crc[lane] else None)
 
         top = m.TopModel()
         top.cal_words = dict(self.cal)
@@ -452,7 +452,8 @@ class Case:
                 out.write(f"{int(lane in self.count_lanes):04x}{crc_low:04x}{crc_high:04x}{fmt_low:04x}{fmt_high:04x}"
                           f"{self.status_mask[lane]:02x}{self.status_value[lane]:02x}\n")
             out.write(f"{self.result_count & 0xFFFFFFFF:08x}{self.desk_errors[0]:04x}"
-                      f"{self.desk_errors[1]:04x}{self.up_mask:02x}{self.up_value:02x}{0:04x}\n")
+                      f"{self.desk_errors[1]:04x}{self.up_mask:02x}{self.up_value:02x}"
+                      f"{self.full_lanes:02x}00\n")
         check_word = m.transmit_index(self.final_mark) + 60 if self.check_word is None \
             else m.transmit_index(self.check_word)
         setup = [self.ppm & 0xFFFFFFFF, self.ready_pct, self.flags, len(self.beats),
@@ -537,7 +538,11 @@ def short_taps_packets(rng, slot, target, frame):
 
 
 def short_taps_frame(case, lane, frame, targets):
-    """One-pixel TAPS packets back to back, each right before its CLOSE, then after them."""
+    """One-pixel TAPS packets back to back, each right before its CLOSE, then after them.
+
+    Each slot opens again right after its CLOSE, while its engine still
+    searches, so the OPEN waits in the pending-spot register.
+    """
     rng = case.rng
     slots = range(len(targets))
     packets = [m.open_packet(slot, targets[slot].spot) for slot in slots]
@@ -545,10 +550,7 @@ def short_taps_frame(case, lane, frame, targets):
     for slot in slots:
         packets += short_taps_packets(rng, slot, targets[slot], frame)
         packets.append(m.close_packet(slot))
-
-    # The last slot opens again while its engine still searches
-    order = list(slots)[-1:] + list(slots)[:-1]
-    packets += [m.open_packet(slot, targets[slot].spot) for slot in order]
+        packets.append(m.open_packet(slot, targets[slot].spot))
     for slot in slots:
         packets += short_taps_packets(rng, slot, targets[slot], frame + 1)
     packets += [m.events_packet(slot, [rng.randrange(64) for _ in range(8)]) for slot in slots]
@@ -708,7 +710,8 @@ def case_ppm_zero():
                 crc_error = ("events", 0)
             if frame == 2 and lane == 4:
                 crc_error = "taps"
-            end = tracked_frame(case, lane, frame, targets[lane], pixels=6, crc_error=crc_error)
+            end = tracked_frame(case, lane, frame, targets[lane], begin=2 if frame in (2, 3) else 0,
+                                pixels=6, crc_error=crc_error)
             if frame in (1, 2) and lane in (3, 4):
                 error_packets(case, lane, frame, end + 4)
 
@@ -755,15 +758,21 @@ def error_packets(case, lane, frame, begin):
         m.packet(m.header_word(m.EVENTS, 1, 1, spot, filler=0xABC), [0x8A8A8A8A]),
         m.close_packet(1),
     ]
+
+    # The reserved type closes the packet for the CRC check, so its EOP, whose
+    # CRC is wrong either way, is no CRC error
     header = m.header_word(m.EVENTS, 1, 2, spot)
     bad.append([(m.SOP, header), (m.DATA, 0x83838383), (7, 0), (m.DATA, 0x84848484),
-                (m.EOP, m.crc_of_words([header, 0x83838383, 0x84848484]))])
+                (m.EOP, m.crc_of_words([header, 0x83838383, 0x84848484]) ^ 1)])
     end = case.place(lane, frame, begin, None, bad)
 
-    # A packet cut short by the next frame's MARK
+    # A packet cut short by the next frame's MARK, then an EOP with a wrong CRC
+    # right after the MARK. The MARK ended the packet, so that EOP has none and
+    # is no CRC error.
     next_mark = case.frame_start[frame + 1]
     header = m.header_word(m.TAPS, 0, 2, spot)
     case.put(lane, next_mark - 3, [(m.SOP, header), (m.DATA, 0x123), (m.DATA, 0x456)])
+    case.put(lane, next_mark + 1, [(m.EOP, m.crc_of_words([header, 0x123, 0x456]) ^ 1)])
     return end
 
 
@@ -814,12 +823,17 @@ def case_core_reset():
     rng = case.rng
     case.phases_ps = core_phases(rng)
     # A covariance start at the top of its range saturates the predicted P00,
-    # and in frame 1 the first spot of each lane jumps to a new target, so the
-    # gain's low bits show in the update.
-    case.configure(params=m.TrackerParams(4000, 2000, 1, 65535), check=False)
+    # and in frame 1 the first spot of each lane jumps 6.5 m, so the gain's low
+    # bits show in the update. With r_meas at 2 the divisor of the gain is
+    # 65537, just above a power of two, whose reciprocal's last quotient digit
+    # sits right on its threshold.
+    case.configure(params=m.TrackerParams(4000, 2000, 2, 65535), check=False)
     case.layout([300] + [180] * (frames - 1))
     targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
     jumped = [[Target(rng, lane * 128)] + targets[lane][1:] for lane in range(m.LANES)]
+    for lane in range(m.LANES):
+        targets[lane][0].range_m = 0.8 + 0.15 * lane
+        jumped[lane][0].range_m = targets[lane][0].range_m + 6.5
     quiet = {2, 3, 5, 6}
     for frame in range(frames):
         for lane in range(m.LANES):
@@ -963,6 +977,91 @@ def case_r7_window():
     return case
 
 
+def group_edge_spot(slot, spot, group):
+    """A spot whose peak opens a group of eight bins, with its lower neighbour above 64.
+
+    The lower neighbour then comes through the group multiplexer's previous-group
+    path with bit 6 set, and it outweighs the upper neighbour only by that bit.
+    The wrap sits on the edge that the sign of their difference decides, and the
+    upper neighbour passes a multiple of 8.
+    """
+    peak = 8 * group
+    bins = [peak] * 66 + [peak - 1] * 65 + [peak + 1] * 9
+    adjusted = [(4 * peak + 2 + adj) for adj in (-1, 1)]
+    t_fine = next(t for t in range(40)
+                  if len({(t_coarse - t + 20) // 40 for t_coarse in adjusted}) == 2
+                  and 0 <= (adjusted[0] - t + 20) // 40 < m.WRAP_MAX)
+    packets = [m.open_packet(slot, spot)]
+    for start in range(0, len(bins), 32):
+        packets.append(m.events_packet(slot, bins[start:start + 32]))
+    packets.append(m.taps_packet(slot, fine_time_taps(t_fine)))
+    packets.append(m.close_packet(slot))
+    return packets
+
+
+def pile_spot(slot, spot, bin_index, events):
+    """A spot with all its events on one bin, four to an EVENTS word."""
+    packets = [m.open_packet(slot, spot)]
+    for start in range(0, events, 32):
+        packets.append(m.events_packet(slot, [bin_index] * min(32, events - start)))
+    packets.append(m.close_packet(slot))
+    return packets
+
+
+def case_rejoin_hold():
+    """A rejoin held until the earliest lane nears full, then traffic at that depth.
+
+    Lane 0 is the only lane without skew, so it holds the running lanes' skew
+    of 24 words. Lane 3 resets in frame 1 and rejoins with its frame 2 MARK
+    lost, so the running lanes hold at that MARK until lane 0 reaches 44 words,
+    and lane 3 misses once and joins at frame 3. Lane 0 then runs with 44 words
+    held, which brings its write pointer within four entries of its read
+    pointer, and carries spots at every group edge of one engine and two
+    saturating piles on another. Lane 7 saturates a bin too.
+    """
+    case = Case("rejoin_hold", 1010, skews=[0, 24, 14, 24, 20, 17, 24, 22], ready_pct=80)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    case.layout([200, 200, 200, 380, 300, 660])
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    rejoin = 3
+    for frame in range(3):
+        for lane in range(m.LANES):
+            if lane == rejoin and frame > 0:
+                continue
+            tracked_frame(case, lane, frame, targets[lane], end=150 if lane == rejoin else None,
+                          pixels=4)
+    case.reset_lane(rejoin, case.frame_offset(1, 40), 200_000, 3, uncertain_until=3)
+    case.corrupt_mark(rejoin, 2, (m.IDLE, 0))
+    case.desk_errors = (1, 1)
+    case.full_lanes = 1 << 0
+
+    edges = [group_edge_spot(2, 64 + group, group) for group in range(1, m.BINS // 8)]
+    for frame in (3, 4):
+        for lane in range(m.LANES):
+            if lane == 0:
+                end = case.place(lane, frame, 0, None, [p for spot in edges[:4] for p in spot],
+                                 max_gap=0)
+                del edges[:4]
+                tracked_frame(case, lane, frame, [targets[lane][0]], begin=end + 4, pixels=2)
+            elif lane == 7 and frame == 3:
+                case.place(lane, frame, 0, None, pile_spot(3, 7 * 128 + 80, 40, 1056), max_gap=0)
+            else:
+                tracked_frame(case, lane, frame, targets[lane], pixels=4)
+
+    # Two piles on one engine of lane 0 that saturate neighbouring bins in turn.
+    # Meanwhile lane 3 closes an empty spot every four words, each one weak,
+    # while its HIST_MIN_COUNT is read and written back with its own value.
+    case.place(0, 5, 0, None, pile_spot(1, 72, 7, 1024) + pile_spot(1, 73, 9, 1024), max_gap=0)
+    empty = [packet for index in range(150)
+             for packet in (m.open_packet(index % m.HIST_ENGINES, 3 * 128 + 100 + index % 20),
+                            m.close_packet(index % m.HIST_ENGINES))]
+    case.place(rejoin, 5, 0, None, empty, max_gap=0)
+    case.event(case.frame_offset(5, 20), ACTION_MIN_REWRITE, rejoin, 4)
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -975,6 +1074,7 @@ CASES = {
     "min_resets": case_min_resets,
     "clock_stop": case_clock_stop,
     "r7_window": case_r7_window,
+    "rejoin_hold": case_rejoin_hold,
 }
 
 

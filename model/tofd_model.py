@@ -322,21 +322,12 @@ class LaneModel:
             slot.clear()
 
 
-def stray_eops(words):
-    """EOP words with no SOP before them, which the lane may or may not count as CRC errors."""
-    stray = 0
-    open_packet = False
-    for word_type, _ in words:
-        if word_type == SOP:
-            open_packet = True
-        elif word_type == EOP:
-            stray += 0 if open_packet else 1
-            open_packet = False
-    return stray
-
-
 def crc_verdicts(words):
-    """The CRC verdict of every EOP in a stream, as the lane domain marks it."""
+    """The CRC verdict of every EOP in a stream, as the lane domain marks it.
+
+    A packet ends at its EOP, at a MARK or at a reserved type, so an EOP after
+    one of those has no packet and is never good.
+    """
     verdicts = []
     crc_words = None
     for word_type, data in words:
@@ -348,8 +339,27 @@ def crc_verdicts(words):
         elif word_type == EOP:
             good = crc_words is not None and crc_of_words(crc_words) == data
             crc_words = None
+        elif word_type == MARK or word_type in RESERVED:
+            crc_words = None
         verdicts.append(good)
     return verdicts
+
+
+def crc_errors(words):
+    """CRC_ERRORS of a stream: EOPs with a wrong CRC that close an open packet."""
+    count = 0
+    crc_words = None
+    for word_type, data in words:
+        if word_type == SOP:
+            crc_words = [data]
+        elif word_type == DATA and crc_words is not None:
+            crc_words.append(data)
+        elif word_type == EOP:
+            count += int(crc_words is not None and crc_of_words(crc_words) != data)
+            crc_words = None
+        elif word_type == MARK or word_type in RESERVED:
+            crc_words = None
+    return count
 
 
 # Top: calibration, wrap selection, tracker, beat

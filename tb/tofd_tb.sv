@@ -432,6 +432,20 @@ module tofd_tb;
                 "second access after the stalled lane");
   endtask
 
+  // HIST_MIN_COUNT written back with its own value, which no result may notice
+  task automatic min_rewrite(int lane, int times);
+    logic [31:0] value;
+    repeat (times) begin
+      ring_value(lane_register(lane, DOMAIN_CORE, HIST_MIN_COUNT), value, "HIST_MIN_COUNT");
+      if (value !== 32'(hist_min_shadow[lane])) begin
+        fail($sformatf("lane %0d HIST_MIN_COUNT %0d, expected %0d", lane, value,
+                       hist_min_shadow[lane]));
+      end
+      ring_write(lane_register(lane, DOMAIN_CORE, HIST_MIN_COUNT), value,
+                 "HIST_MIN_COUNT written with its own value");
+    end
+  endtask
+
   task automatic run_event(logic [95:0] entry);
     int action;
     int lane;
@@ -459,6 +473,7 @@ module tofd_tb;
       ACTION_READY_HOLD: ready_hold_for(duration);
       ACTION_STALLED_READ: stalled_read(lane);
       ACTION_DOWN_READ: down_read(lane);
+      ACTION_MIN_REWRITE: min_rewrite(lane, duration);
       default: fail($sformatf("unknown action %0d in events.hex", action));
     endcase
   endtask
@@ -483,6 +498,15 @@ module tofd_tb;
     if (value[15:0] < counts[LANES][63:48] || value[15:0] > counts[LANES][47:32]) begin
       fail($sformatf("DESK_ERRORS %0d outside %0d to %0d", value[15:0], counts[LANES][63:48],
                      counts[LANES][47:32]));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (counts[LANES][8 + lane]) begin
+        ring_value(lane_register(lane, DOMAIN_CORE, DESK_MAX_LEVEL), value, "DESK_MAX_LEVEL");
+        if (value[5:0] < DESK_DEPTH - 4 || value[5:0] >= DESK_DEPTH) begin
+          fail($sformatf("lane %0d deskew level reached %0d, expected %0d to %0d", lane,
+                         value[5:0], DESK_DEPTH - 4, DESK_DEPTH - 1));
+        end
+      end
     end
     ring_value(top_register(TOP_STATUS), value, "TOP_STATUS");
     if ((value[7:0] & counts[LANES][31:24]) !== counts[LANES][23:16] || !value[8] || !value[9]) begin

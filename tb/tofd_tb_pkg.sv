@@ -53,6 +53,7 @@ package tofd_tb_pkg;
   localparam int ACTION_STALLED_READ = 8;
   localparam int ACTION_DOWN_READ = 9;
   localparam int ACTION_STOP_RESET = 10;
+  localparam int ACTION_MIN_REWRITE = 11;
 
   // Ring host outcomes
   localparam int RING_DONE = 0;
