@@ -48,14 +48,21 @@ lib = { slow = "build/tofd_lane/views/tofd_lane_slow.lib", typical = "build/tofd
 
 # Crossings
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "lane_rst_n", "ring_rst_n"]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n*", "ring_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n", "u_lane*.ring_rst_n"]
 modes = ["func"]
-reason = "raw resets into reset_sync; each lane takes its own at its pins"
+reason = "raw resets into the lanes' pins; each lane synchronizes them in its own reset_sync, which the lane's crossing check judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets into the top's reset_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "lane_rst_n", "ring_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds every reset synchronizer released while the chains shift"
 
