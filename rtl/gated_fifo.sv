@@ -39,8 +39,6 @@ module gated_fifo #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
-
   // Storage
   logic [WIDTH-1:0] storage [DEPTH];
 

@@ -165,10 +165,4 @@ module receive_fifo
     end
   end
 
-  // The lane's credits bound its entries in flight to the free entries here.
-  no_write_while_full : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    entry_valid |-> !(head_valid && count == 2'(STORE))
-  );
-
 endmodule

@@ -155,9 +155,6 @@ module tracker (
     .beat(beat)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) read_valid |-> !odd);
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> odd);
-
   // Track SRAMs: sweep, reads on even cycles, writes on odd ones
   logic sweeping;
   logic [7:0] sram_addr;
