@@ -19,6 +19,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan clock pins of the blocks off the tree
+# The blocks' views carry no scan clock insertion, so the tree builder would
+# gather their pins into one leaf and repairs would then chain buffers out to
+# the far ones. They get a tree of their own once the others stand.
+set block_scan_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master findMTerm scan_clk] ne "NULL"} {
+    set pin [$inst findITerm scan_clk]
+    lappend block_scan_clocks $pin
+    $pin disconnect
+  }
+}
+
 # Clock trees, LVT cells only
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -69,16 +83,96 @@ proc nearest_leaf {x y root} {
   return $best
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A clock buffer of our own at a point, from one net to a new one
+proc clock_buffer {name master_name from x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $from
+  [$inst findITerm Y] connect $net
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# above the nearest register leaf. Hung on the leaf itself, the SRAM's pin
+# slowed that leaf, clocking the SRAM and the leaf's registers up to 90 ps
+# after the rest, which cost hold at the SRAM's inputs.
+set index 0
 foreach entry $macro_clocks {
   lassign $entry pin root
+  set inst [$pin getInst]
   set box [$pin getBBox]
   set leaf [nearest_leaf [$box xMin] [$box yMin] $root]
   if {$leaf eq "NULL"} {
-    error "cts: no register leaf for [[$pin getInst] getName]"
+    error "cts: no register leaf for [$inst getName]"
   }
-  $pin connect $leaf
-  puts "cts: [[$pin getInst] getName] on [$leaf getName]"
+  set leaf_buffer [driver_of $leaf]
+  set parent [input_net $leaf_buffer]
+  set macro_box [$inst getBBox]
+  if {abs([$box xMin] - [$macro_box xMin]) < abs([$box xMax] - [$macro_box xMax])} {
+    set x [expr {[ord::dbu_to_microns [$macro_box xMin]] - $macro_halo - 2.0}]
+  } else {
+    set x [expr {[ord::dbu_to_microns [$macro_box xMax]] + $macro_halo + 1.0}]
+  }
+  set net [clock_buffer sram_clock_buffer_$index [[$leaf_buffer getMaster] getName] $parent $x [ord::dbu_to_microns [$box yMin]]]
+  $pin connect $net
+  puts "cts: [$inst getName] on its own buffer from [$parent getName]"
+  incr index
 }
+
+# Scan clock tree of the blocks
+# A binary tree of buffers, each at the middle of the pins below it, and a
+# last buffer beside each pin, so that every block sees the same number of
+# stages. It starts at the port, ahead of the scan clock's own tree.
+proc scan_clock_tree {pins from level} {
+  set xs [lmap pin $pins { ord::dbu_to_microns [[$pin getBBox] xMin] }]
+  set ys [lmap pin $pins { ord::dbu_to_microns [[$pin getBBox] yMax] }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {[tcl::mathfunc::max {*}$ys] + $::scan_tree_offset}]
+  set name scan_tree_${level}_[llength $::scan_tree_buffers]
+  if {[llength $pins] == 1} {
+    set net [clock_buffer $name $::scan_tree_leaf_buffer $from $x $y]
+    lappend ::scan_tree_buffers $name
+    [lindex $pins 0] connect $net
+    return
+  }
+  set net [clock_buffer $name $::scan_tree_buffer $from $x $y]
+  lappend ::scan_tree_buffers $name
+  set sorted [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $pins]
+  set half [expr {[llength $sorted] / 2}]
+  scan_clock_tree [lrange $sorted 0 [expr {$half - 1}]] $net [expr {$level + 1}]
+  scan_clock_tree [lrange $sorted $half end] $net [expr {$level + 1}]
+}
+
+if {[llength $block_scan_clocks]} {
+  set ::scan_tree_buffers {}
+  scan_clock_tree $block_scan_clocks [[$block findBTerm scan_clk] getNet] 0
+  puts "cts: scan clock tree of [llength $block_scan_clocks] block pins, [llength $::scan_tree_buffers] buffers"
+  set_dont_touch [get_cells $::scan_tree_buffers]
+  set_dont_touch [get_nets [lmap name $::scan_tree_buffers { string cat $name _net }]]
+}
+global_connect
 
 # Constraints again, with the port budgets on the built tree
 set ::clock_tree_built 1

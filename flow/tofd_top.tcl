@@ -131,6 +131,12 @@ set scan_chains {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 50
 
+# The lanes' scan clock pins get a tree of their own, in the strip above
+# the lanes
+set scan_tree_buffer BUFx16f_ASAP7_75t_L
+set scan_tree_leaf_buffer BUFx8_ASAP7_75t_L
+set scan_tree_offset 3.0
+
 # Timing repair after the tree
 # The SRAMs ask for 50 ps of hold at every corner, and repairs on
 # estimated wires fall short of it after extraction by up to 35 ps, so the
