@@ -209,15 +209,17 @@ flow-checks-%: $(BUILD)/%/final.odb scripts/flow_checks.py signoff/pending
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 # Sign-off: every level rebuilt from nothing, then judged level by level
-# A level that fails does not stop the next one from being judged.
+# A level that fails does not stop the next one from being judged. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)/tofd_lane $(BUILD)/tofd_top
 	$(MAKE) lane
 	$(MAKE) top
 	status=0; \
-	signoff run signoff/tofd_lane.toml --out $(BUILD)/signoff/tofd_lane || status=1; \
-	signoff run signoff/tofd_top.toml --out $(BUILD)/signoff/tofd_top || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run signoff/tofd_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tofd_lane || status=1; \
+	signoff run signoff/tofd_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tofd_top || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # Continuous integration: each step prints CI PASS or CI FAIL with its name.
