@@ -234,7 +234,8 @@ ci-$(1):
 ci: ci-$(1)
 endef
 # A comma would split the step's arguments, so the check list is a variable.
-FUNCTION_CHECKS := lock,design,bench,mutants
+# Coverage joined it at the RTL freeze.
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 $(eval $(call ci_step,function-top,signoff run signoff/tofd_top.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/ci-function-top))
 $(eval $(call ci_step,function-lane,signoff run signoff/tofd_lane.toml -j 4 --only $(FUNCTION_CHECKS) --out $(BUILD)/ci-function-lane))
 $(eval $(call ci_step,flow-lane,$(MAKE) tofd_lane-final))
