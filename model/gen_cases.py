@@ -48,6 +48,8 @@ ACTION_STALLED_READ = 8
 ACTION_DOWN_READ = 9
 ACTION_STOP_RESET = 10
 ACTION_MIN_REWRITE = 11
+ACTION_ADDS_READ = 12
+ACTION_CROSSING_RESET = 13
 
 # Resets at the start, and the ring accesses of the set-up that follow them
 RESET_RELEASE_PS = 100_000
@@ -900,8 +902,11 @@ def case_min_resets():
         case.reset_lane(lane, case.frame_offset(frame, 130), 64_000, frame + 1, offset_ps=offset)
     case.event(case.frame_offset(3, 80), ACTION_RING_RESET, 0, 64_000, 1700)
     case.event(case.frame_offset(5, 160), ACTION_RING_RESET, 0, 64_000, 6900)
-    case.reset_core(case.frame_offset(4, 100), 64_000, 5, offset_ps=300)
     case.reset_core(case.frame_offset(6, 110), 64_000, 7, offset_ps=2300, action=ACTION_ALL_RESETS)
+
+    # A core reset that falls while a read of lane 0's core domain crosses
+    # into it, in the ring cycle after the request toggle
+    case.reset_core(case.frame_offset(4, 100), 64_000, 5, action=ACTION_CROSSING_RESET)
     for lane in range(m.LANES):
         case.check_crc[lane] = False
     case.check_in_last_frame()
@@ -970,6 +975,20 @@ def case_r7_window():
         case.corrupt_mark(6, frame, (m.IDLE, 0))
     for lane in range(m.LANES):
         case.lane_down(lane, 0, first, reset=False)
+
+    # While the lanes hunt, lane 2's clock stops for 8 words, which takes its
+    # elastic buffer below the band. The next SKP group must then add exactly
+    # one SKP, and the hunts that follow realign the lane.
+    stop = case.frame_offset(0, 60)
+    skew = case.skews[2]
+    case.idle_only[2].append((stop - skew - 4, stop - skew + 12))
+    case.event(stop, ACTION_CLOCK_STOP, 2, 8 * WORD_PS)
+    group = m.SKP_INTERVAL * (m.transmit_index(stop) // m.SKP_INTERVAL + 1)
+    read = stop
+    while m.transmit_index(read) < group + skew + 60:
+        read += 1
+    case.event(read, ACTION_ADDS_READ, 2, 1)
+
     case.up_mask = 0x7F
     case.up_value = 0x3F
     case.desk_errors = (2, 0xFFFF)

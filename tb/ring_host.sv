@@ -151,6 +151,10 @@ module ring_host
     error = result_error;
     status = result_status;
     cycles = result_cycles;
+    if (status == RING_DONE && !error && cycles > ANSWER_LIMIT) begin
+      fail($sformatf("ring: access at %04h answered after %0d cycles, later than its first poll",
+                     addr, cycles));
+    end
   endtask
 
 endmodule

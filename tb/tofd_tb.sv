@@ -328,9 +328,7 @@ module tofd_tb;
                 $sformatf("first access after lane %0d reset", lane));
   endtask
 
-  task automatic core_reset(int duration_ps, logic all);
-    logic [31:0] marker;
-    logic accepted;
+  task automatic core_reset_pulse(int duration_ps, logic all);
     core_rst_n = 1'b0;
     if (all) begin
       lane_rst_n = '0;
@@ -359,6 +357,12 @@ module tofd_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       hist_min_shadow[lane] = 10'd1;
     end
+  endtask
+
+  task automatic core_reset(int duration_ps, logic all);
+    logic [31:0] marker;
+    logic accepted;
+    core_reset_pulse(duration_ps, all);
 
     // The write may be refused while the node still sees the reset, but it
     // must then have no effect, and neither may the write during the reset.
@@ -371,6 +375,32 @@ module tofd_tb;
                 "CAL_STAGE written during and right after core reset");
   endtask
 
+  // A core reset while a read crosses into a lane's core domain; the read
+  // may take effect, but its response must carry an error
+  task automatic crossing_reset(int lane, int duration_ps);
+    logic [15:0] addr;
+    addr = lane_register(lane, DOMAIN_CORE, HIST_MIN_COUNT);
+    fork
+      begin
+        logic [31:0] rdata;
+        logic error;
+        int status;
+        int cycles;
+        u_ring.access(1'b0, addr, '0, rdata, error, status, cycles);
+        if (status != RING_DONE || !error) begin
+          fail($sformatf("lane %0d read crossing into a core reset: status %0d error %0b", lane,
+                         status, error));
+        end
+      end
+      begin
+        @(posedge ring_clk iff (ring_req_valid === 1'b1 && ring_req_ready === 1'b1
+                                && ring_req_addr == addr));
+        #(real'((CROSSING_CYCLES + 2 * lane) * RING_PERIOD_PS + CROSSING_DELAY_PS) * 1ps);
+        core_reset_pulse(duration_ps, 1'b0);
+      end
+    join
+  endtask
+
   task automatic ring_reset(int duration_ps);
     ring_rst_n = 1'b0;
     #(real'(duration_ps) * 1ps);
@@ -378,28 +408,27 @@ module tofd_tb;
     ring_expect(top_register(KF_Q), kf_q_shadow, '1, "first access after ring reset");
   endtask
 
-  // A write lost in a ring reset, then a write as the first access after it
-  task automatic ring_in_flight(int duration_ps);
+  // A write lost in a ring reset, before it reaches its node
+  task automatic ring_in_flight(int duration_ps, int lead_cycles, logic [15:0] addr,
+                                logic [31:0] data);
     fork
       begin
         logic [31:0] rdata;
         logic error;
         int status;
         int cycles;
-        u_ring.access(1'b1, top_register(CAL_STAGE), 32'h1057_1057, rdata, error, status, cycles);
+        u_ring.access(1'b1, addr, data, rdata, error, status, cycles);
         if (status != RING_LOST) begin
-          fail("ring: access in flight was answered although a ring reset came first");
+          fail($sformatf("ring: write to %04h answered although a ring reset came first", addr));
         end
       end
       begin
-        repeat (6) @(posedge ring_clk);
+        repeat (lead_cycles) @(posedge ring_clk);
         ring_rst_n = 1'b0;
         #(real'(duration_ps) * 1ps);
         ring_rst_n = 1'b1;
       end
     join
-    ring_write(top_register(CAL_STAGE), 32'h0F1E_2D3C, "first access after ring reset, a write");
-    ring_expect(top_register(CAL_STAGE), 32'h0F1E_2D3C, '1, "write right after ring reset read back");
   endtask
 
   task automatic ready_hold_for(int cycles);
@@ -446,6 +475,15 @@ module tofd_tb;
     end
   endtask
 
+  // Exactly one SKP per group is added while the read fill stays below the band
+  task automatic adds_read(int lane, int expected);
+    logic [31:0] value;
+    ring_value(lane_register(lane, DOMAIN_CORE, SKP_ADDS), value, "SKP_ADDS");
+    if (value !== 32'(expected)) begin
+      fail($sformatf("lane %0d SKP_ADDS %0d, expected %0d", lane, value, expected));
+    end
+  endtask
+
   task automatic run_event(logic [95:0] entry);
     int action;
     int lane;
@@ -457,6 +495,7 @@ module tofd_tb;
       ACTION_LANE_RESET: lane_reset(lane, duration);
       ACTION_CORE_RESET: core_reset(duration, 1'b0);
       ACTION_ALL_RESETS: core_reset(duration, 1'b1);
+      ACTION_CROSSING_RESET: crossing_reset(lane, duration);
       ACTION_RING_RESET: ring_reset(duration);
       ACTION_CLOCK_STOP: begin
         clock_stop[lane] = 1'b1;
@@ -474,6 +513,7 @@ module tofd_tb;
       ACTION_STALLED_READ: stalled_read(lane);
       ACTION_DOWN_READ: down_read(lane);
       ACTION_MIN_REWRITE: min_rewrite(lane, duration);
+      ACTION_ADDS_READ: adds_read(lane, duration);
       default: fail($sformatf("unknown action %0d in events.hex", action));
     endcase
   endtask
@@ -558,9 +598,9 @@ module tofd_tb;
         if (eb_status[lane][10]) begin
           fail($sformatf("lane %0d elastic buffer overflowed", lane));
         end
-        if (eb_status[lane][4:0] == 0 || eb_status[lane][4:0] > eb_status[lane][9:5]
+        if (eb_status[lane][4:0] < EB_FILL_LOW || eb_status[lane][4:0] > eb_status[lane][9:5]
             || eb_status[lane][9:5] > EB_DEPTH) begin
-          fail($sformatf("lane %0d elastic buffer fill range %0d to %0d: emptied or never filled",
+          fail($sformatf("lane %0d elastic buffer fill range %0d to %0d: near empty or tracked early",
                          lane, eb_status[lane][4:0], eb_status[lane][9:5]));
         end
         if (level[lane][5:0] >= DESK_DEPTH) begin
@@ -723,10 +763,19 @@ module tofd_tb;
       register_map_during();
     end
 
-    // Ring resets in mid-traffic, one of them with an access in flight
+    // Ring resets in mid-traffic, two of them with a write in flight
     if (flags & FLAG_RING_RESETS) begin
       wait_word(longint'(setup[SETUP_FIRST_MARK]), 0);
-      ring_in_flight(200_000);
+      ring_in_flight(200_000, 6, top_register(CAL_STAGE), 32'h1057_1057);
+      ring_write(top_register(CAL_STAGE), 32'h0F1E_2D3C, "first access after ring reset, a write");
+      ring_expect(top_register(CAL_STAGE), 32'h0F1E_2D3C, '1, "write right after ring reset read back");
+
+      // The reset takes hold while the write's header is in lane 3 or 4, ten
+      // ring cycles short of the last lane's node
+      ring_in_flight(200_000, 11, lane_register(LANES - 1, DOMAIN_CORE, HIST_MIN_COUNT),
+                     32'h0000_02A5);
+      ring_expect(lane_register(LANES - 1, DOMAIN_CORE, HIST_MIN_COUNT),
+                  32'(hist_min_shadow[LANES-1]), '1, "lane write lost in a ring reset");
       ring_reset(500_000);
       if ($realtime > word_time_ps(longint'(setup[SETUP_LAST_MARK]), 0) * 1ps) begin
         fail("ring resets came after the traffic had ended");

@@ -54,6 +54,8 @@ package tofd_tb_pkg;
   localparam int ACTION_DOWN_READ = 9;
   localparam int ACTION_STOP_RESET = 10;
   localparam int ACTION_MIN_REWRITE = 11;
+  localparam int ACTION_ADDS_READ = 12;
+  localparam int ACTION_CROSSING_RESET = 13;
 
   // Ring host outcomes
   localparam int RING_DONE = 0;
@@ -62,6 +64,19 @@ package tofd_tb_pkg;
 
   // A node refuses an access to a domain that is down within one lap of the ring
   localparam int REFUSE_LIMIT = 64;
+
+  // A crossing takes at most 5 ring cycles, far less than a lap of the ring,
+  // so an access to an idle domain that is up is answered on its first poll.
+  // That is 49 cycles after the transfer, and each further poll adds a lap of
+  // 24 cycles.
+  localparam int ANSWER_LIMIT = 60;
+
+  // The request toggle of lane 0's node flips 9 ring cycles after the
+  // transfer, and 2 more for each lane further on. A reset pin that falls 3 ns
+  // later is seen by the node one ring cycle before the acknowledge.
+  localparam int CROSSING_CYCLES = 9;
+  localparam int CROSSING_DELAY_PS = 3000;
+  localparam int RING_PERIOD_PS = 10_000;
 
   // Register map
   localparam int DOMAIN_CORE = 1;
@@ -88,6 +103,9 @@ package tofd_tb_pkg;
   localparam logic [31:0] KF_R_RESET = 32'h0400_0040;
   localparam int DESK_DEPTH = 48;
   localparam int EB_DEPTH = 16;
+  // Tracking starts at a write fill of 8, and SKP adds keep the read fill,
+  // which trails the write fill, from falling below 5.
+  localparam int EB_FILL_LOW = 4;
   localparam int HIST_FREE_LIMIT = 16;
 
   int failures = 0;
