@@ -250,3 +250,26 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
        EB_STATUS fill range can take one stale value.
      - minor
      - open; masked for the stopped lane in ``clock_stop``
+   * - The internal assertions of the tracker, ``gated_fifo`` and
+       ``receive_fifo`` (reads on even cycles, no push into a full queue)
+       were taken out of the RTL, since a start from all ones fires them
+       before the first reset. A lost entry would still show as a wrong or
+       missing result.
+     - minor
+     - open; no bench assertion stands in for them
+   * - The reset-during-crossing test in ``min_resets`` drops the core reset
+       nine ring cycles after the transfer starts, a figure measured on the
+       current ring pipeline. A longer pipeline would make the reset land
+       too early, and the test would then pass without testing the crossing.
+     - minor
+     - open; the delay is a bench constant
+   * - A lane reset while a register read crosses into the lane domain is
+       not tested, only the core-domain case.
+     - minor
+     - open
+   * - Mutants that no bench run catches: the lane clock mux's scan input
+       (no run toggles ``scan_clk``), a pop from an empty deskew buffer (the
+       top's deskew control never pops an empty lane), and the top bits of
+       the SKP-add and result-drop counters, which need far longer runs.
+     - minor
+     - open; listed by sign-off's mutants check
