@@ -38,12 +38,12 @@ LANE_VIEWS := $(BUILD)/tofd_lane/views
 # Levels
 LEVELS := tofd_lane tofd_top
 STAGES_tofd_lane := floorplan pins pdn gplace place cts grt drt fill final
-STAGES_tofd_top := floorplan pins macros pdn gplace place cts grt drt fill final
+STAGES_tofd_top := floorplan pins macros pdn gplace place cts grt drt eco fill final
 
 # Stages timed at the slow and fast corners in both modes, and those
 # behind the tree
-TWO_CORNER_STAGES := cts grt drt fill final
-TREE_STAGES := grt drt fill final
+TWO_CORNER_STAGES := cts grt drt eco fill final
+TREE_STAGES := grt drt eco fill final
 
 MACRO_LEFS_tofd_lane :=
 MACRO_LIBS_tofd_lane :=

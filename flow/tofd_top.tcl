@@ -144,6 +144,19 @@ set scan_tree_offset 3.0
 set setup_margin 5
 set hold_margin 25
 
+# Hold ECO after routing
+# Sign-off of the routed top found the registers behind m_axis_tready short
+# of hold by up to 20 ps at the fast corner, with 70 ps or more of setup in
+# hand at the slow one. Their clock arrives about 50 ps after the register
+# that the port budgets count from. The flow's hold repair left them alone,
+# since its 25 ps margin would have cost more setup than they have.
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_pins {
+  u_axis_out.spare_valid$_DFF_P_/D 2
+  u_axis_out.m_axis_tvalid$_DFF_P_/D 2
+  u_axis_out.frame_sent$_SDFF_PP0_/D 1
+}
+
 # Routing
 set route_adjustments {M2 0.5 M3 0.3}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,44 @@
+# Hold ECO on the routed database: delay buffers in front of listed pins
+
+source flow/open.tcl
+run_hook eco
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffers
+# Each goes next to the pin that it feeds, so that it delays that one
+# endpoint and nothing else.
+set index 0
+foreach {pin count} $eco_hold_pins {
+  set target [get_pins $pin]
+  if {![llength $target]} {
+    error "eco: no pin $pin"
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+}
+puts "eco: $index hold buffers"
+
+# Legal places and routes for the new cells
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+lassign [split $signal_layers -] bottom top
+detailed_route -output_drc $reports/eco_violations.rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# Reports
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints
+report_worst_slack -max > $reports/eco_wns.txt
+report_worst_slack -min > $reports/eco_whs.txt
+foreach {pin count} $eco_hold_pins {
+  report_checks -path_delay min_max -to [get_pins $pin] -digits 1 >> $reports/eco_paths.txt
+}
+
+save_stage
