@@ -189,11 +189,15 @@ $(BUILD)/tofd_top/place.png: $(BUILD)/tofd_top/place.def flow/picture.tcl
 	DEF=$< IMAGE=$@ RESOLUTION=0.15 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_top)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_top/logs/picture.log 2>&1
 
-# Routed top for the README, about 1200 pixels wide
-doc-picture: doc/tofd_top.png
+# Routed levels for the README: the top about 1200 pixels wide, the lane
+# about 500 pixels high
+doc-picture: doc/tofd_top.png doc/tofd_lane.png
 doc/tofd_top.png: $(BUILD)/tofd_top/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ RESOLUTION=0.6 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_top)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_top/logs/doc_picture.log 2>&1
+doc/tofd_lane.png: $(BUILD)/tofd_lane/final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ RESOLUTION=0.3 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_lane)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_lane/logs/doc_picture.log 2>&1
 
 # Bumps of the top as sign-off's power sources, on its M9 straps
 bump-sources: $(BUILD)/tofd_top/final.def scripts/bump_sources.py
