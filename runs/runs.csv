@@ -6,3 +6,6 @@ second-route,tofd_lane,final,40618,10031,6044.926,5.3,7570,71,42.00,0.00,-5.20,5
 first-route,tofd_top,cts,34933,13003,69583.097,3.3,105954,55,-515.15,-153543.07,-187.12,,,SRAMs on a ring_clk leaf; router stopped on block pins off tracks
 second-route,tofd_top,final,34933,13003,69583.097,3.3,106898,56,32.90,0.00,-35.00,1,0,SRAM write-data hold short at the fast corner; lane reset pins unconstrained
 third-route,tofd_top,final,34933,13003,69583.097,3.3,107575,56,33.20,0.00,-21.90,1,0,hold margin 25 ps; SRAM write-data hold still short at the fast corner
+second-pass,tofd_lane,final,40618,10031,6044.926,5.3,7570,71,42.00,0.00,-5.20,5,0,same layout as second-route; sign-off passes every check (make signoff on 01224a8)
+second-pass,tofd_top,final,34966,13003,74374.315,,107501,56,39.77,0.00,-22.02,2,0,before the hold ECO; sign-off hold -19.7 ps at FF on three m_axis_tready port registers; the flow's own hold list names SRAM pins that sign-off passes
+hold-eco,tofd_top,eco,34966,13003,74374.315,,107501,56,39.77,0.00,-22.02,2,0,five BUFx2 before three port registers; sign-off slack passes in both modes at every corner
