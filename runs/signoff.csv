@@ -1,0 +1,35 @@
+name,figure,value
+tofd_lane,bench_hist_free_cycles,13
+tofd_lane,bench_lane_accept_pct,100
+tofd_lane,bench_traffic_from_ns,508
+tofd_lane,bench_traffic_to_ns,4964
+tofd_lane,cell_area_um2,7522.24
+tofd_lane,core_area_um2,10664.3
+tofd_lane,die_area_um2,11142.2
+tofd_lane,excepted_endpoints,429
+tofd_lane,exceptions,39
+tofd_lane,hold_slack_ns,0.008444
+tofd_lane,max_delays_ns,15.165
+tofd_lane,period_ns,0.667
+tofd_lane,power_mw,3.71666
+tofd_lane,setup_slack_ns,0.0156
+tofd_lane,synth_cells,40618
+tofd_lane,timed_endpoints,40535
+tofd_lane,wire_length_um,200063
+tofd_top,bench_hist_free_cycles,13
+tofd_top,bench_lane_accept_pct,100
+tofd_top,bench_traffic_from_ns,508
+tofd_top,bench_traffic_to_ns,4964
+tofd_top,cell_area_um2,9576.86
+tofd_top,core_area_um2,192126
+tofd_top,die_area_um2,196332
+tofd_top,excepted_endpoints,246
+tofd_top,exceptions,22
+tofd_top,hold_slack_ns,0.002881
+tofd_top,max_delays_ns,10.667
+tofd_top,period_ns,0.667
+tofd_top,power_mw,88.5484
+tofd_top,setup_slack_ns,0.008572
+tofd_top,synth_cells,34950
+tofd_top,timed_endpoints,53863
+tofd_top,wire_length_um,445470
