@@ -36,3 +36,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.100]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 66% utilization, fixed at RTL freeze
+max = 11150

@@ -79,3 +79,7 @@ min = 100
 [[goal]]
 figure = "bench_hist_free_cycles"  # engine free again after its spot closes
 max = 16
+
+[[goal]]
+figure = "die_area_um2"            # lane row, channels and the SRAM and control region, fixed at RTL freeze
+max = 196400
