@@ -3,7 +3,7 @@ package tofd_pkg;
   // Build size
   // Histogram engines per lane, accepted range 1 to 6. A package constant,
   // because the hardened lane is placed without parameter overrides.
-  localparam int HIST_ENGINES = 6;
+  localparam int HIST_ENGINES = 5;
   localparam int SLOT_W = 3;
 
   // Word types
