@@ -54,9 +54,14 @@ MACRO_FAST_LIBS_tofd_top := $(foreach ram,$(SRAMS),$(LIB_DIR)/$(ram).lib) $(LANE
 BLACKBOXES_tofd_top := tofd_lane
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+COMMON_CONSTRAINTS := constraints/boundary.sdc constraints/derates.sdc constraints/ring_crossings.sdc
+level_constraints = $(COMMON_CONSTRAINTS) $(wildcard constraints/$(1)_*.sdc)
 FLOW_COMMON := flow/open.tcl
 STAGE_HELPERS_floorplan := flow/scan_swap.tcl
 STAGE_HELPERS_gplace := flow/scan_stitch.tcl
+STAGE_HELPERS_drt := flow/extract.tcl
+STAGE_HELPERS_eco := flow/extract.tcl
+STAGE_HELPERS_final := flow/extract.tcl
 
 rtl_files = $(shell $(PYTHON) scripts/design_files.py $(1))
 
@@ -86,7 +91,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sig
 	  $$(SYNTH_COMMAND) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log || true
 
-$(BUILD)/$(1)/stamps/synth.sig: $$(call rtl_files,$(1)) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(MACRO_LIBS_$(1)) FORCE
+$(BUILD)/$(1)/stamps/synth.sig: $$(call rtl_files,$(1)) $(call level_constraints,$(1)) $(SYNTH_SCRIPT) $(MACRO_LIBS_$(1)) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(SYNTH_VERSION)" --text "$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS_$(1))"
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
@@ -103,7 +108,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sig
 	  $(if $(filter $(2),$(TREE_STAGES)),CLOCK_TREE_BUILT=1) \
 	  $$(call pnr_command,$(1)) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 
-$(BUILD)/$(1)/stamps/$(2).sig: $(3) flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(STAGE_HELPERS_$(2)) $(wildcard $(HOOKS_DIR)/$(2).tcl) $(CONSTRAINTS) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$(MACRO_FAST_LIBS_$(1))) FORCE
+$(BUILD)/$(1)/stamps/$(2).sig: $(3) flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(STAGE_HELPERS_$(2)) $(wildcard $(HOOKS_DIR)/$(2).tcl) $(call level_constraints,$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$(MACRO_FAST_LIBS_$(1))) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(PNR_VERSION) $(THREADS_$(1))" --text "$(DONT_USE_CELLS)"
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
@@ -152,7 +157,7 @@ $(LANE_VIEWS)/tofd_lane.lef: $(BUILD)/tofd_lane/final.def flow/lane_abstract.py 
 
 # One session a corner, so that each view has its own corner's delays
 define view_rules
-$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl $(CONSTRAINTS)
+$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl flow/extract.tcl $(call level_constraints,tofd_lane)
 	@mkdir -p $$(@D)
 	@echo "$(1) timing view of tofd_lane"
 	@$(call level_env,tofd_lane) CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@ VIEW_NAME=tofd_lane_$(1) \

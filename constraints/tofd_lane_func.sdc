@@ -66,7 +66,17 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[2] scan_out[3]}]
 # Asynchronous inputs
 # The raw resets only clear the reset synchronizers and the lane-ready flag,
 # and lane_id is tied at the top. We bound their wires to a core period.
-set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
+# The timing view needs each reset pin clocked, by the domain of its
+# synchronizer, so that it carries a recovery check that the top can time
+# its own bound against.
+if {[info exists ::env(TOFD_TIMING_VIEW)]} {
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+  set_input_delay 0 -clock lane_rclk [get_ports lane_rst_n]
+  set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+  set_max_delay 667 -ignore_clock_latency -from [get_ports {lane_id[*]}]
+} else {
+  set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
+}
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
 
 source constraints/tofd_lane_crossings.sdc

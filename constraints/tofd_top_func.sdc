@@ -86,8 +86,7 @@ set_output_delay {*}$core -min 0 $core_chains
 set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n lane_rst_n[*]}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n lane_rst_n[*]}]
 
-# The lanes' reset pins have no check in the lane's view, which bounds the
-# wire behind them on its own. We bound the top's share up to them.
-set_max_delay 667 -ignore_clock_latency -to [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n u_lane*/ring_rst_n}]
+# The lanes' reset pins carry recovery checks in the lane's view, so the
+# bound above reaches through to the lanes' synchronizers.
 
 source constraints/tofd_top_crossings.sdc
