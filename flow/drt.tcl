@@ -1,6 +1,7 @@
 # Detailed route, then hold repair on the extracted routes
 
 source flow/open.tcl
+source flow/extract.tcl
 run_hook drt
 
 set block [ord::get_db_block]
@@ -14,7 +15,7 @@ detailed_route -output_drc $reports/drt_violations.rpt \
 # The port budgets count from a register picked by its latency when the
 # constraints are read. We read them again on the extracted tree, as
 # sign-off does: estimates had put some input ports' registers 60 ps early.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $results/drt.spef
 read_constraints
 report_worst_slack -min > $reports/drt_whs_routed.txt
 global_route -start_incremental

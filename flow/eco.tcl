@@ -1,6 +1,7 @@
 # Hold ECO on the routed database: delay buffers in front of listed pins
 
 source flow/open.tcl
+source flow/extract.tcl
 run_hook eco
 
 set block [ord::get_db_block]
@@ -33,7 +34,7 @@ detailed_route -output_drc $reports/eco_violations.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
 # Reports
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $results/eco.spef
 read_constraints
 report_worst_slack -max > $reports/eco_wns.txt
 report_worst_slack -min > $reports/eco_whs.txt

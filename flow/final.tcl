@@ -1,6 +1,7 @@
 # Final database, DEF and netlist, then extraction and the flow's reports
 
 source flow/open.tcl
+source flow/extract.tcl
 run_hook final
 
 set block [ord::get_db_block]
@@ -76,8 +77,7 @@ with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpo
 write_lines $reports/final_unconstrained.txt [lsearch -all -inline -not [split $unconstrained "\n"] ""]
 
 # Extracted timing at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
+extract_routed $results/final.spef
 
 # Port budgets again, now against the extracted tree, as sign-off reads them
 read_constraints
