@@ -38,7 +38,7 @@ TOP_SPEF := - $(call layout_spef,tofd_top) $(foreach lane,$(CHECK_LANES),$(lane)
 FLAT_CLOCKS := $(if $(filter ideal,$(call layout_clocks,tofd_lane) $(call layout_clocks,tofd_top)),ideal,propagated)
 
 .PHONY: checks test-checks check-xcheck check-xcheck-rtl check-xcheck-netlist check-scan check-gray \
-  check-flat-timing check-slvt check-m6-bands check-m6-abstract check-m6-routed check-m6-trial
+  check-flat-timing check-slvt check-m6-bands check-m6-abstract check-m6-routed check-m6-trial doc-gray
 
 checks: check-xcheck check-scan check-gray check-flat-timing check-slvt check-floorplan check-m6-bands
 
@@ -154,6 +154,47 @@ check-gray: check-gray-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call gray_rules,$(level))))
 
+# Hand-off page of the 16 buses from the routed levels, written into doc/.
+# It is rewritten on every call, because a page in a fresh checkout is newer
+# than any session. GRAY_RUN names the run that made the layouts.
+GRAY_RUN ?=
+GRAY_DOC_SESSIONS := $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/gray/tofd_top_$(call corner_name,$(corner)).tsv)
+GRAY_DOC_LAYOUTS := $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/final.def,$(BUILD)/$(level)/final.spef)
+
+doc-gray: $(GRAY_DOC_SESSIONS) checks/gray_buses.py
+	@$(PYTHON) checks/gray_buses.py --arrivals $(GRAY_DOC_SESSIONS) --level tofd_top --buses $(GRAY_BUSES_tofd_top) \
+	  --csv $(CHECKS_DIR)/gray_buses_tofd_top.csv --rst $(CHECKS_DIR)/gray_buses_tofd_top.rst \
+	  --doc doc/gray_buses.rst --corner-names $(CHECK_CORNERS) --layout $(GRAY_DOC_LAYOUTS) --run "$(GRAY_RUN)"
+
+# Bench runs at -300, 0 and +300 ppm on the RTL and on both routed netlists,
+# and the tables of their record. Every run keeps its log and the
+# simulator's exit status, so that the tables list a failing run too.
+PPM_CASES := ppm_minus ppm_zero ppm_plus
+PPM_VIEWS := rtl netlist
+PPM_DIR := $(CHECKS_DIR)/ppm
+PPM_BENCH := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/tofd_top.json'))['bench']['files']))")
+PPM_NETLISTS := $(CHECKS_DIR)/tofd_lane/routed.v $(CHECKS_DIR)/tofd_top/routed.v
+PPM_FILES_rtl := $(call rtl_files,tofd_top) $(OWN_MODELS) $(PPM_BENCH)
+PPM_FILES_netlist := $(KIT_MODELS) $(CHECKS_DIR)/cells.v $(OWN_MODELS) $(PPM_NETLISTS) $(PPM_BENCH)
+PPM_OPTIONS_netlist := $(CHECK_SIM_NETLIST)
+PPM_LOGS := $(foreach view,$(PPM_VIEWS),$(foreach case,$(PPM_CASES),$(PPM_DIR)/$(view)/$(case).log))
+
+# $(1) view, $(2) case
+define ppm_rules
+$(PPM_DIR)/$(1)/$(2).log: $(PPM_FILES_$(1)) $(wildcard tests/cases/$(2)/*.hex)
+	@mkdir -p $$(@D)
+	@printf "%s\n" $(PPM_FILES_$(1)) > $$(@D)/$(2).f
+	@echo "bench run $(2) on the $(1)"
+	@$(call check_sim,$$(@D)/$(2).f,tofd_tb,1) $(PPM_OPTIONS_$(1)) +test=$(2) +period_ns=0.667 > $$@.part 2>&1; \
+	  echo $$$$? > $$(basename $$@).status; mv $$@.part $$@
+endef
+$(foreach view,$(PPM_VIEWS),$(foreach case,$(PPM_CASES),$(eval $(call ppm_rules,$(view),$(case)))))
+
+ppm-runs: $(PPM_LOGS) scripts/ppm_tables.py
+	@$(PYTHON) scripts/ppm_tables.py --command "make ppm-runs" -o runs/ppm_tables.rst \
+	  --runs $(foreach log,$(PPM_LOGS),$(if $(findstring /rtl/,$(log)),RTL,netlist):$(log))
+.PHONY: ppm-runs
+
 # Flat timing over both levels, one session a mode and corner
 # $(1) kit corner, $(2) netlists, $(3) SDC, $(4) parasitics, $(5) clocks,
 # $(6) mode, $(7) corner, $(8) block instances, $(9) the block's SDC,
@@ -224,7 +265,7 @@ define expect_failure
 	@echo "$(1): fails on its bad input"
 endef
 
-TEST_CHECKS := xcheck scan gray flat-timing slvt m6-abstract m6-routed m6-trial
+TEST_CHECKS := xcheck scan gray gray-doc ppm-tables flat-timing slvt m6-abstract m6-routed m6-trial
 .PHONY: test-checks $(addprefix test-check-,$(TEST_CHECKS))
 test-checks: $(addprefix test-check-,$(TEST_CHECKS))
 
@@ -244,6 +285,20 @@ test-check-gray:
 	$(call expect_failure,$@,$(call gray_command,SS,$(CHECK_CASES)/timing_lane.v,tofd_lane,$(CHECK_CASES)/timing_lane.sdc,,propagated,slow,-,$(CHECK_TESTS)/gray/slow.tsv) \
 	  && $(PYTHON) checks/gray_buses.py --arrivals $(CHECK_TESTS)/gray/slow.tsv --level tofd_lane --buses 2 \
 	  --csv $(CHECK_TESTS)/gray/buses.csv --rst $(CHECK_TESTS)/gray/buses.rst,write pointer: spread)
+
+# The hand-off page needs a session with the clock trees
+test-check-gray-doc:
+	@mkdir -p $(CHECK_TESTS)/gray
+	$(call expect_failure,$@,$(call gray_command,SS,$(CHECK_CASES)/timing_lane.v,tofd_lane,$(CHECK_CASES)/timing_lane.sdc,,ideal,slow,-,$(CHECK_TESTS)/gray/ideal.tsv) \
+	  && $(PYTHON) checks/gray_buses.py --arrivals $(CHECK_TESTS)/gray/ideal.tsv --level tofd_lane --buses 2 \
+	  --csv $(CHECK_TESTS)/gray/ideal.csv --rst $(CHECK_TESTS)/gray/ideal.rst --doc $(CHECK_TESTS)/gray/page.rst \
+	  --corner-names slow:SS,ran with ideal clocks)
+
+# A run whose lane 0 line lacks the underflow flag
+test-check-ppm-tables:
+	@mkdir -p $(CHECK_TESTS)
+	$(call expect_failure,$@,$(PYTHON) scripts/ppm_tables.py --command test --runs RTL:$(CHECK_CASES)/ppm_plus.log \
+	  -o $(CHECK_TESTS)/ppm_tables.rst,figures for lanes [1, 2, 3, 4, 5, 6, 7])
 
 TEST_FLAT_LANES := u_lane0 u_lane1
 TEST_FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNER_NAMES),$(CHECK_TESTS)/flat/$(mode)_$(corner).txt))

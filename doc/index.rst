@@ -11,4 +11,5 @@ module, in ASAP7.
    plan
    interface
    integration
+   gray_buses
    design_review

@@ -4,123 +4,399 @@ Integration notes
 
 tofd is delivered as one hardened top, ``tofd_top``, that contains eight copies
 of the hardened lane partition ``tofd_lane`` and eight SRAM macros. The SoC
-places the top as a block next to the sensor PHYs. This page gives what the
-SoC needs at the boundary. The function is in :doc:`plan` and the ports and
-registers in :doc:`interface`.
+places the top as a block next to the sensor PHYs, with the lanes' south edge
+facing them. This page gives what the SoC needs at the boundary: pins, the M6
+reservation, power, clocks, resets, port budgets and test. The function is in
+:doc:`plan` and the ports and registers in :doc:`interface`.
 
-Views
-=====
+Figures name the run that made them, by the title of its record in runs/.
+Figures that include the SRAMs rest on their typical-only views and are
+estimates.
+
+Outline and pins
+================
+
+The die is 695.844 x 282.150 um. The eight lanes stand in a row along the
+south edge, ``u_lane0`` in the west, each 75.168 x 148.230 um, with 8.1 um
+channels and 18.9 um side margins. Lane i starts about 18.9 + 83.27 i um from
+the west edge (the flow rounds it to a 0.432 um grid). The top routes signals
+on M2 to M7, and M8 and M9 carry power.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the top with all eight lane instances and the SRAMs
-   * - LEF
-     - the top's abstract, and the lane's abstract with M6 obstructed only
-       outside the reserved bands
-   * - Liberty
-     - timing views of the lane and of the top at the SS and FF corners
-   * - Netlist and SPEF
-     - the routed netlists and extracted parasitics of both levels
-   * - SDC
-     - one file per level and mode, ``func`` and ``shift``
-   * - Gray-bus table
-     - skew and delay of each of the 16 Gray-coded pointer buses, from
-       extracted timing
+   * - Edge
+     - Span
+     - Layers
+     - Pins
+   * - South, under lane i
+     - the middle 88% of the lane's width, about 4.5 to 70.7 um from its west
+       side
+     - M5
+     - ``phy_data[32i+31:32i]``, ``phy_type[3i+2:3i]``, ``lane_rclk[i]``,
+       ``lane_rst_n[i]``
+   * - North, west
+     - 10% to 38% of the die width (69.6 to 264.4 um)
+     - M5 and M3
+     - ``ring_clk``, ``ring_rst_n``, ``ring_req_*``, ``ring_rsp_*``
+   * - North, middle
+     - 40% to 60% (278.3 to 417.5 um)
+     - M5 and M3
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,
+       ``scan_in[33:0]``, ``scan_out[33:0]``
+   * - North, east
+     - 62% to 90% (431.4 to 626.3 um)
+     - M5 and M3
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``,
+       ``m_axis_tlast``
 
-Placement and routing
-=====================
+The pin positions inside each span are chosen by the flow, and the top's LEF
+gives them. Every input drives one port buffer placed next to its pin.
 
-The die is 695.8 x 282.2 um. The PHY pins are on the south edge, each lane's
-pins under that lane, and every other pin is on the north edge. The top routes
-on M1 to M7, and M8 and M9 carry power.
+M6 reservation
+==============
 
-A third of the M6 tracks across the lane row is left to the SoC for its
-sensor-control and PHY sideband wiring. The tracks form three horizontal
-bands at the heights given under Floorplan in the specification, each running
-the whole width of the die, and the SoC's wires leave them by the east and
-west edges. Nothing of tofd enters them on M6.
+A third of the M6 tracks across the lane row belongs to the SoC, for its
+sensor-control and PHY sideband wiring. The reservation is three horizontal
+bands, each a ninth of the lane height (16.47 um, about 257 tracks at the
+0.064 um M6 pitch). They run the whole width of the die, side margins and
+channels included, at these heights above the die's south edge:
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - From (um)
+     - To (um)
+   * - South
+     - 29.43
+     - 45.90
+   * - Middle
+     - 78.84
+     - 95.31
+   * - North
+     - 128.25
+     - 144.72
+
+Inside a band tofd has no M6 shape at all: no wire, via, strap or pin. The
+lane's abstract obstructs M1 to M5 over the whole lane and M6 only outside
+the bands. The SoC routes its wires straight across on M6 inside a band and
+leaves by the east or west edge. It must not drop vias into tofd, because
+M5 and M7 below and above belong to the block.
+
+In the run *First run of the project's own checks* the routed top had 29,293
+M6 wires and vias, none in a band, and a trial route of four dummy nets per
+band ran straight from the west edge to the east edge with no router
+violation. The check passed again on the layouts of *Second pass: sign-off of
+both levels, hold ECO, freeze*.
+
+Power
+=====
+
+VDD and VSS reach tofd through bumps on its M9 mesh. The M8 and M9 straps
+are 1.6 um wide at a 21.6 um pitch, and M7 takes the supply down to the
+lanes' M6 power pins and to the SRAMs' M4 pins. The bumps are staggered so
+that each rail's bumps are about 40 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Rows (y, um)
+     - Columns (x, um)
+     - Bumps
+   * - VDD
+     - 20 to 260, every 40
+     - 9.36, 52.56, 95.76, 138.96, 182.16, 225.36, 268.56, 290.16, 333.36,
+       376.56, 419.76, 462.96, 506.16, 549.36, 570.96, 614.16, 657.36
+     - 119
+   * - VSS
+     - 40 to 240, every 40
+     - 49.36, 70.96, 114.16, 157.36, 200.56, 243.76, 286.96, 330.16, 351.76,
+       394.96, 438.16, 481.36, 524.56, 567.76, 589.36, 632.56, 675.76
+     - 102
+
+``make bump-sources`` writes these positions from the routed top's M9
+straps into the top's sign-off configuration, which feeds the IR analysis
+from them. The SoC's bump map must put a bump of the right rail at each of
+these points.
+
+The 3% static drop per rail is shared between the levels, because their
+drops add. 1% (7 mV at 0.7 V) belongs to the lane, from its M6 pins to its
+cells, and 2% (14 mV) to the top, from the bumps to every cell, SRAM pin and
+lane pin. The drop of the package and bumps is the SoC's and is not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``tofd_lane``
+     - 1%
+     - 0.65%
+     - 0.75%
+     - *Sign-off record, both levels*
+   * - ``tofd_top``
+     - 2%
+     - 1.83%, estimate
+     - 1.73%, estimate
+     - *Sign-off record, both levels*
+
+The top's worst point is at calibration SRAM 2. The SRAMs count 3 mW
+(256x128) and 2 mW (256x64) each. At the bench workload's activity at TT,
+sign-off reports 88.5 mW for the top, an estimate since it includes the
+SRAMs, and 3.72 mW for the lane alone, in the same run.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
-     - Relation
+     - Source
    * - ``core_clk``
      - 1.5 GHz
-     - main clock; insertion from the pin at most 650 ps
+     - SoC PLL
    * - ``lane_rclk[7:0]``
      - 250 MHz +/- 300 ppm
-     - from the PHYs' CDRs; frequency-locked to each other, since the sensor
-       sends all lanes from one transmit clock, and asynchronous in phase to
-       each other and to ``core_clk``
+     - the PHYs' CDRs, frequency-locked to each other because the sensor sends
+       every lane from one transmit clock, asynchronous in phase to each other
+       and to ``core_clk``
    * - ``ring_clk``
      - 100 MHz
-     - always-on domain, asynchronous to the others
+     - SoC always-on domain, asynchronous to the others
    * - ``scan_clk``
      - 100 MHz
-     - scan shift only
+     - test pins, shift only
 
-A lane clock may stop while its CDR is unlocked, also during a reset; the lane
-is then taken out of service until its clock runs again. The resets
-``core_rst_n``, ``ring_rst_n`` and ``lane_rst_n[7:0]`` are active low and may
-be asserted and released at any time. Each must be held low for at least
-64 ns, and a lane clock must run for at least 8 cycles after its reset rises
-before the lane is ready.
+Each clock path has one clock mux, which selects ``scan_clk`` while
+``scan_mode`` is 1. There are no generated clocks.
 
-Port timing
-===========
-
-The budgets below count from the clock's mean arrival at the port registers.
-Every input is driven through a ``BUFx4_ASAP7_75t_R`` and every output loads
-5 fF.
+The insertion delays below are from the flat timing of both routed levels in
+the run *Second pass: sign-off of both levels, hold ECO, freeze*, at SS,
+without the on-chip-variation derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Clock
+     - Insertion
+     - Skew
+     - Limits
+   * - ``core_clk``, top pin to every register of both levels
+     - 432.0 to 542.1 ps
+     - 110.1 ps at SS, 81.2 ps at FF
+     - 650 ps, 120 ps
+   * - ``lane_rclk[i]``, lane port to its registers
+     - at most 340.5 ps
+     - 35.4 ps
+     - 380 ps, 60 ps
+
+The SoC must match two figures. The AXI and ring budgets below count from
+the top's register nearest the mean ``core_clk`` arrival of the top's own
+registers, about 457 ps after the pin at SS (the lanes' registers see it at
+about 507 ps). The SoC's registers on the AXI link must therefore be clocked
+close to 457 ps after the ``core_clk`` pin, or the difference comes out of
+the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
+lane i's registers, at most 340.5 ps after the lane port, which is a short
+wire across the PHY strip from the top's pin. Each PHY's launch must be
+timed against that arrival.
+
+A lane clock may stop while its CDR is unlocked, also through a reset. The
+lane is then out of service, and the others go on. ``ring_clk`` must run
+whenever a register access is expected to complete.
+
+Resets
+======
+
+``core_rst_n``, ``ring_rst_n`` and ``lane_rst_n[7:0]`` are active low and
+asynchronous. Each may be asserted and released at any time, alone or with
+the others. Each is synchronized inside every level that it reaches, so a
+domain enters reset 2 to 3 of its clock cycles after the pin falls and leaves
+it 4 to 5 cycles after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Alone, it does
+   * - ``core_rst_n``
+     - 64 ns
+     - resets all core logic of both levels and empties every elastic
+       buffer; then the tracker writes zero to all 256 words of each track
+       SRAM, and ``m_axis_tvalid`` stays 0 until that sweep is done; a ring
+       access to a core register meanwhile gets an error response
+   * - ``lane_rst_n[i]``
+     - 64 ns
+     - resets lane i's input, CRC and buffer write side and flushes its
+       buffers and open spots; lane i leaves the alignment and rejoins at a
+       MARK that falls within the window of the running lanes; the other
+       lanes go on; words that arrive meanwhile are lost and counted nowhere
+   * - ``ring_rst_n``
+     - 64 ns
+     - resets the ring master and the ring transport; ``ring_req_ready`` is 0
+       during reset, and an access in flight is lost without a response; the
+       datapath keeps running with its configuration
+
+After ``lane_rst_n[i]`` rises, ``lane_rclk[i]`` must run for at least 8
+cycles before lane i counts as ready. A lane whose clock is stopped stays
+down. The SoC must drop any ring access that was outstanding when it
+asserted ``ring_rst_n``, because its answer will never come. The
+specification derives the 64 ns under Minimum reset lengths.
+
+Port timing
+===========
+
+Each budget counts from the clock's mean arrival at the port registers.
+Every input is driven through a ``BUFx4_ASAP7_75t_R`` and every output loads
+5 fF. The minimum delays are 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
      - Clock
      - Input delay
      - Output delay
-   * - ``phy_data``, ``phy_type``
+   * - ``func``
+     - ``phy_data``, ``phy_type``
      - ``lane_rclk[i]``
      - 1.4 ns
      -
-   * - ``m_axis_*``
+   * - ``func``
+     - ``m_axis_*``
      - ``core_clk``
      - 333 ps
      - 333 ps
-   * - ``ring_req_*``, ``ring_rsp_*``
+   * - ``func``
+     - ``ring_req_*``, ``ring_rsp_*``
      - ``ring_clk``
      - 4.5 ns
      - 4.5 ns
-   * - ``scan_*``
-     - ``scan_clk``, shift
+   * - ``func``
+     - ``scan_out[*]``
+     - the clock of the chain's domain
+     -
+     - 100 ps
+   * - ``shift``
+     - ``scan_in[*]``, ``scan_out[*]`` and every functional port
+     - ``scan_clk``
      - 5 ns
      - 5 ns
 
-Power
-=====
+In ``func`` the scan outputs carry the last flop of each chain and the SoC
+ignores them. ``func`` holds ``scan_mode`` and ``scan_en`` at 0, ``shift``
+holds both at 1. The resets are not timed against a clock. The top bounds the
+wire from each reset pin to the lanes' reset pins.
 
-The top's M8 and M9 meshes are fed from a staggered array of VDD and VSS bumps,
-each rail's bumps about 40 um apart. tofd keeps its static drop within 2% of
-the supply from the bumps; the SoC's package and bump drop is not included.
-The expected power at the workload's activity is about 110 mW, an estimate
-until the first power run.
-
-Test
+Scan
 ====
 
-``scan_mode`` = 1 selects ``scan_clk`` on every clock and holds every reset
-synchronizer released. ``scan_en`` = 1 shifts. There are 34 chains:
-``scan_in[0]`` and ``scan_in[1]`` are the top's own, and chain 2 + 4i + k is
-chain k of lane i (0 the lane domain, 1 the ring domain, 2 and 3 the core
-domain). Every flop is on a chain, and clock gates pass the clock while
-``scan_en`` is 1.
+``scan_mode`` = 1 selects ``scan_clk`` on every clock mux and holds every
+reset synchronizer released, and ``scan_en`` = 1 shifts. Every flop is on a
+chain, no chain crosses a clock-mux branch, and the clock gates pass the
+clock while ``scan_en`` is 1. There are 34 chains, all shifted by
+``scan_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain in function
+     - Flops
+   * - 0
+     - top, ``core_clk``
+     - 12,703, inverting
+   * - 1
+     - top, ``ring_clk``
+     - 296
+   * - 2 + 4i
+     - lane i, ``lane_rclk[i]``
+     - 813, inverting
+   * - 3 + 4i
+     - lane i, ``ring_clk``
+     - 130
+   * - 4 + 4i, 5 + 4i
+     - lane i, ``core_clk``
+     - 4,540 each
+
+An inverting chain delivers the complement of what was shifted in. The
+longest chain takes 12,703 cycles, 127 us at 100 MHz. The lengths are those of
+the run *First run of the project's own checks*. The lane's layout was the same
+in the second pass, and the top's chains passed the same shift check there
+without their lengths being recorded.
+
+Hand-off views
+==============
+
+The Gray-bus table, *Gray-coded pointer buses*, is part of this
+documentation. It gives the arrival spread and the launch-to-synchronizer
+delay of each of the 16 Gray-coded pointer buses at SS and FF, from extracted
+timing of the routed layouts.
+
+Known weaknesses
+================
+
+These stand open in :doc:`design_review` or in the list of pending sign-off
+items, and matter at the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Effect at the boundary
+     - Status
+   * - Flat timing over both levels misses ``func`` setup by 41.0 ps at SS
+       into the AXI port registers, and ``shift`` hold by 12.0 ps at FF at
+       ``m_axis_tdata`` and ``m_axis_tlast``
+     - The AXI budgets hold in the top's own sign-off but not when the lanes'
+       clock arrival sets the reference, about 50 ps later than the top's
+       registers.
+     - open, run *Second pass: sign-off of both levels, hold ECO, freeze*
+   * - A lane joins while the AXI ready is held low across a MARK and the
+       merge is a whole frame behind
+     - That lane's first frame of results leaves one frame early.
+     - open, no bench case
+   * - A running lane loses a MARK to corruption
+     - The lane's results lag one frame until a deskew error makes every lane
+       hunt again.
+     - open
+   * - After a core reset during which a lane clock was stopped
+     - ``EB_STATUS`` of that lane can show one stale fill value.
+     - open
+   * - A lane reset while a register read crosses into that lane's domain
+     - not tested
+     - open
+   * - The lanes' reset pins have no timing check in the lane's view
+     - The timer lists the 24 pins as unconstrained, although the top bounds
+       the wire to them.
+     - open
+
+What was not checked
+====================
+
+* The design is not signed off as a whole. Both levels passed ``signoff
+  run`` (*Sign-off record, both levels*), but the project's own flat timing
+  misses as listed above.
+* The SRAMs have typical-only views, so every timing, power and IR figure of
+  the top that includes them is an estimate.
+* The drop in the package and bumps, crosstalk from the SoC's wires in the
+  M6 bands, and any effect of the SoC's own M8 and M9 over the block were not
+  analysed.
+* The M6 bands were tried with dummy nets in a scratch session, not with the
+  SoC's wiring.
+* The netlist simulations ran without delays. The bench runs at -300, 0 and
+  +300 ppm on both netlists started from unknown states, not from the random
+  starts that sign-off uses for its own gate-level runs.
+* The routing check of the top reported router markers over the tracker
+  during its passes and passed in the end. We have not looked into how it
+  settles them.
+* Every figure above comes from the build with six histogram engines a
+  lane. A build with another count changes them.

@@ -529,6 +529,7 @@ module tofd_tb;
     logic [31:0] adds [LANES];
     logic [31:0] drops [LANES];
     logic [31:0] level [LANES];
+    logic [31:0] status [LANES];
     lowest_accept = 100;
     highest_busy = 0;
     total_adds = 0;
@@ -595,8 +596,12 @@ module tofd_tb;
         ring_value(lane_register(lane, DOMAIN_LANE, EB_STATUS), eb_status[lane], "EB_STATUS");
         ring_value(lane_register(lane, DOMAIN_LANE, SKP_DROPS), drops[lane], "SKP_DROPS");
         ring_value(lane_register(lane, DOMAIN_CORE, DESK_MAX_LEVEL), level[lane], "DESK_MAX_LEVEL");
+        ring_value(lane_register(lane, DOMAIN_CORE, LANE_STATUS), status[lane], "LANE_STATUS");
         if (eb_status[lane][10]) begin
           fail($sformatf("lane %0d elastic buffer overflowed", lane));
+        end
+        if (status[lane][3]) begin
+          fail($sformatf("lane %0d elastic buffer ran empty", lane));
         end
         if (eb_status[lane][4:0] < EB_FILL_LOW || eb_status[lane][4:0] > eb_status[lane][9:5]
             || eb_status[lane][9:5] > EB_DEPTH) begin
@@ -634,9 +639,10 @@ module tofd_tb;
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        $display("lane %0d skew %0d phase %0d ps: elastic fill %0d to %0d, overflow %0b, SKP adds %0d drops %0d, deskew level up to %0d",
+        $display("lane %0d skew %0d phase %0d ps: elastic fill %0d to %0d, overflow %0b, underflow %0b, SKP adds %0d drops %0d, deskew level up to %0d",
                  lane, skew[lane], phase_ps[lane], eb_status[lane][4:0], eb_status[lane][9:5],
-                 eb_status[lane][10], adds[lane][15:0], drops[lane][15:0], level[lane][5:0]);
+                 eb_status[lane][10], status[lane][3], adds[lane][15:0], drops[lane][15:0],
+                 level[lane][5:0]);
       end
     end
 
