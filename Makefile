@@ -271,5 +271,8 @@ clean-lane:
 clean-top:
 	rm -rf $(BUILD)/tofd_top
 
+# Hand-off views
+include flow/views.mk
+
 # The project's own sign-off checks
 -include checks/checks.mk

@@ -40,7 +40,7 @@ FLAT_CLOCKS := $(if $(filter ideal,$(call layout_clocks,tofd_lane) $(call layout
 .PHONY: checks test-checks check-xcheck check-xcheck-rtl check-xcheck-netlist check-scan check-gray \
   check-flat-timing check-slvt check-m6-bands check-m6-abstract check-m6-routed check-m6-trial doc-gray
 
-checks: check-xcheck check-scan check-gray check-flat-timing check-slvt check-floorplan check-m6-bands
+checks: check-xcheck check-scan check-gray check-flat-timing check-slvt check-floorplan check-m6-bands check-views
 
 # Netlists of each level, and estimated parasitics of a placed one
 define layout_rules
@@ -265,7 +265,7 @@ define expect_failure
 	@echo "$(1): fails on its bad input"
 endef
 
-TEST_CHECKS := xcheck scan gray gray-doc ppm-tables flat-timing slvt m6-abstract m6-routed m6-trial
+TEST_CHECKS := xcheck scan gray gray-doc ppm-tables views flat-timing slvt m6-abstract m6-routed m6-trial
 .PHONY: test-checks $(addprefix test-check-,$(TEST_CHECKS))
 test-checks: $(addprefix test-check-,$(TEST_CHECKS))
 

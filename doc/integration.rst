@@ -336,6 +336,119 @@ without their lengths being recorded.
 Hand-off views
 ==============
 
+``make views`` writes the hand-off views of both levels into
+``build/views/tofd_lane/`` and ``build/views/tofd_top/``. Every view comes from
+the level's routed database (``build/LEVEL/final.odb``, its DEF and its GDS).
+Make first redoes any flow stage whose inputs differ from the checkout, so the
+views always belong to the commit that ``build/views/manifest.txt`` names. The
+manifest also holds a SHA-256 digest of each file, and it ends in ``-dirty``
+when the checkout had uncommitted changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+   * - GDS
+     - ``LEVEL.gds``
+     - The flow's GDS merge of the final DEF with the kit's cell layouts. The
+       top's file holds the eight lane instances, as placements of the routed
+       ``tofd_lane`` cell, and the eight SRAM cells. The SRAM cells are empty,
+       because the kit has only abstracts and timing views for
+       ``fakeram_256x128`` and ``fakeram_256x64``. Their layout must come
+       with the memories themselves.
+   * - LEF
+     - ``LEVEL.lef``
+     - Our own abstract writer, not the stock one, which would close all of
+       M6. The lane's abstract blocks M1 to M5 (with notches at the edge
+       pins) and M6 outside the three reserved bands. The top's abstract
+       blocks M1 to M8, except M6 inside the bands, which stay open across the
+       whole die width as the top's routing blockages give them. M9 is blocked
+       between the supply straps, which are the power pins.
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - The timing-model writer on the routed database, one session per corner
+       (SS, TT and FF), because a session with several corners gives the fast
+       view the slow corner's delays. Inputs carry no driving cell in these
+       sessions, so that the SoC's own drivers count once. The top's views
+       are timed with the lane's view of the same corner.
+   * - Netlist
+     - ``LEVEL.v``, ``LEVEL_logic.v``
+     - Written from the routed database. ``LEVEL.v`` holds every cell.
+       ``LEVEL_logic.v`` leaves out the cells without a signal pin (taps,
+       fillers and decaps), for simulation and timing.
+   * - SPEF
+     - ``LEVEL.spef``
+     - Extracted from the routed database. The kit's extraction rules hold a
+       single corner, and the same file serves both timing corners.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode as the timer holds them after reading
+       ``constraints/``, written back by the timer. Queries are resolved to
+       the names of the routed netlist.
+
+The Gray-bus table is written by ``make doc-gray`` and is not part of this
+target.
+
+Read-back check
+---------------
+
+``make check-views`` reads the views of each level back and compares them
+with the level's own netlist. A fresh session reads the abstract with the
+kit's LEFs, the three timing views, the logic netlist and the constraints of
+both modes. The script ``checks/views.py`` then fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Fault
+   * - LEF, Liberty
+     - a signal pin that the netlist lacks, a port without a pin, a
+       direction that differs, or no supply pin in the LEF
+   * - Netlist
+     - a tap, filler or decap in ``LEVEL_logic.v``, or any other difference
+       from ``LEVEL.v`` than those cells
+   * - SPEF
+     - another design name, or a net or instance that the netlist lacks
+   * - SDC
+     - clocks read back that differ from the clocks the file creates
+   * - GDS
+     - another top cell, a cell larger than the abstract, or a count of lane
+       and SRAM placements other than 8, 4 and 4 at the top
+
+``make test-check-views`` runs the check on the lane's views with the pin
+``res_valid`` taken out of the abstract, and passes only when the check fails
+with ``tofd_lane.lef lacks res_valid``. The check does not judge layout rules
+or connectivity: the top's GDS is judged by the sign-off DRC and LVS, and the
+lane's abstract and timing views by the top's sign-off, which reads them.
+
+For the views read back at commit 05dd6f6 (on the routed databases of the
+sign-off record's run), the check reported:
+
+.. code-block:: text
+
+   views: tofd_top.v 2384150 instances, tofd_top_logic.v 65930, 523 ports
+   views: tofd_top.lef 523 signal pins and VDD, VSS; tofd_top_fast.lib 523 pins, ...
+   views: tofd_top.spef 70102 nets and 65930 instances
+   views: GDS tofd_top 695.844 x 282.150 um, 8 tofd_lane, 4 fakeram_256x128, 4 fakeram_256x64
+   views: tofd_top views read back
+
+Estimates and limits
+--------------------
+
+The SRAMs have a typical view only, and every timing session reads it at
+each corner. Their clock pins load the top's clock tree, so the clock
+latencies in ``tofd_top_slow.lib`` and ``tofd_top_fast.lib`` are estimates.
+No timing path joins a port of the top to an SRAM pin, so no arc of these
+views passes through an SRAM. The lane's views, the netlists, the SPEF and the
+SDC do not depend on the SRAMs' timing.
+
+No SoC-level route has been tried through the top's abstract. Its writer
+takes the bands from the routed top, and stops when it does not find exactly
+three full-width M6 blockages there.
+
 The Gray-bus table, *Gray-coded pointer buses*, is part of this
 documentation. It gives the arrival spread and the launch-to-synchronizer
 delay of each of the 16 Gray-coded pointer buses at SS and FF, from extracted

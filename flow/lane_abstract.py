@@ -91,6 +91,29 @@ def band_obstruction(width, height, bands, straps):
     return rects
 
 
+def macro_text(name, width, height, pins, obstructions):
+    """LEF of one block: its pins as placed, and each layer's obstructions."""
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
+             f"MACRO {name}", "  CLASS BLOCK ;", f"  FOREIGN {name} 0 0 ;",
+             "  ORIGIN 0 0 ;", f"  SIZE {width:.3f} BY {height:.3f} ;", "  SYMMETRY X Y ;"]
+    for pin in pins:
+        lines += [f"  PIN {pin['name']}", f"    DIRECTION {pin['direction']} ;",
+                  f"    USE {pin['use']} ;"]
+        if pin["use"] in ("POWER", "GROUND"):
+            lines.append("    SHAPE ABUTMENT ;")
+        lines.append("    PORT")
+        for layer, a, b, c, d in pin["shapes"]:
+            lines += [f"      LAYER {layer} ;", f"        RECT {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;"]
+        lines += ["    END", f"  END {pin['name']}"]
+
+    lines.append("  OBS")
+    for layer, rects in obstructions:
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"      RECT {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;" for a, b, c, d in rects]
+    lines += ["  END", f"END {name}", "", "END LIBRARY", ""]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
@@ -104,19 +127,6 @@ def main():
     (x0, y0, x1, y1), pins = read_def(args.def_file)
     width, height = x1 - x0, y1 - y0
 
-    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
-             f"MACRO {args.name}", "  CLASS BLOCK ;", f"  FOREIGN {args.name} 0 0 ;",
-             "  ORIGIN 0 0 ;", f"  SIZE {width:.3f} BY {height:.3f} ;", "  SYMMETRY X Y ;"]
-    for pin in pins:
-        lines += [f"  PIN {pin['name']}", f"    DIRECTION {pin['direction']} ;",
-                  f"    USE {pin['use']} ;"]
-        if pin["use"] in ("POWER", "GROUND"):
-            lines.append("    SHAPE ABUTMENT ;")
-        lines.append("    PORT")
-        for layer, a, b, c, d in pin["shapes"]:
-            lines += [f"      LAYER {layer} ;", f"        RECT {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;"]
-        lines += ["    END", f"  END {pin['name']}"]
-
     signal = [shape for pin in pins if pin["use"] not in ("POWER", "GROUND") for shape in pin["shapes"]]
     supply = [shape for pin in pins if pin["use"] in ("POWER", "GROUND") for shape in pin["shapes"]]
     if any(shape[0] not in ("M3", "M5") for shape in signal):
@@ -124,7 +134,7 @@ def main():
     if any(shape[0] != "M6" for shape in supply):
         sys.exit("lane_abstract: supply pins are expected on M6 only")
 
-    lines.append("  OBS")
+    obstructions = []
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
         if layer in ("M3", "M5"):
             rects = edge_layer_obstruction(layer, width, height,
@@ -133,11 +143,9 @@ def main():
             rects = band_obstruction(width, height, bands, supply)
         else:
             rects = [(0.0, 0.0, width, height)]
-        lines.append(f"    LAYER {layer} ;")
-        lines += [f"      RECT {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;" for a, b, c, d in rects]
-    lines += ["  END", f"END {args.name}", "", "END LIBRARY", ""]
+        obstructions.append((layer, rects))
 
-    args.output.write_text("\n".join(lines))
+    args.output.write_text(macro_text(args.name, width, height, pins, obstructions))
 
 
 if __name__ == "__main__":
