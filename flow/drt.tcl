@@ -17,6 +17,7 @@ detailed_route -output_drc $reports/drt_violations.rpt \
 # sign-off does: estimates had put some input ports' registers 60 ps early.
 extract_routed $results/drt.spef
 read_constraints
+read_spef $results/drt.spef
 report_worst_slack -min > $reports/drt_whs_routed.txt
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin

@@ -81,6 +81,7 @@ extract_routed $results/final.spef
 
 # Port budgets again, now against the extracted tree, as sign-off reads them
 read_constraints
+read_spef $results/final.spef
 report_worst_slack -max > $reports/final_wns.txt
 report_worst_slack -min > $reports/final_whs.txt
 report_tns > $reports/final_tns.txt

@@ -52,11 +52,16 @@ proc read_constraints {} {
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
+# The shift scenes must stand before the shift SDC is read. Without them the
+# mode is not timed, and its port budgets then count from the ideal clock
+# edge instead of a register on the tree.
 if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
   set_mode func
-  read_constraints
+  set_mode shift
   define_scene shift_slow -mode shift -liberty [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)]
   define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)]
+  set_mode func
+  read_constraints
 } else {
   read_sdc $::env(SDC)
 }
