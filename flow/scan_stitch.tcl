@@ -1,13 +1,53 @@
-# Scan chains by location. Each clock domain gets its own chains, so that no
-# chain crosses a clock-mux branch. A chain snakes through horizontal bands
-# from south to north, so that it ends next to the scan outputs at the north
-# edge. A domain with two chains is split at its median x.
+# Scan chains by clock gate and location. Each clock domain gets its own
+# chains, so that no chain crosses a clock-mux branch. Within a domain the
+# flops behind one clock gate follow each other, so that a hop between
+# neighbours rarely spans two branches of the tree. A chain takes the gates'
+# groups through horizontal bands from south to north, so that it ends next
+# to the scan outputs at the north edge. A domain with two chains is split
+# between groups at its median x.
 
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
   }
+}
+
+# The clock gate that drives a flop, through buffers and inverters, or the
+# clock net itself for an ungated flop
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+
+# Snake order through horizontal bands
+proc snake_key {x y} {
+  set row [expr {$y / [um $::band_height_um]}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+proc snake_order {members} {
+  set keyed [lmap member $members {
+    lassign $member x y inst
+    concat [snake_key $x $y] [list $inst]
+  }]
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 # Flops by domain, as the functional clocks reach them
@@ -27,23 +67,39 @@ foreach domain $scan_chains {
     }
   }
 
-  set parts [list $members]
+  # Groups by clock gate, each at the mean location of its flops
+  set groups {}
+  foreach member $members {
+    dict lappend groups [clock_group [lindex $member 2]] $member
+  }
+  set placed {}
+  dict for {gate group} $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / double([llength $group]))}]
+    lappend placed [list $x $y $group]
+  }
+
+  set parts [list $placed]
   if {[llength $numbers] == 2} {
-    set by_x [lsort -integer -index 0 $members]
-    set half [expr {[llength $by_x] / 2}]
-    set parts [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+    set by_x [lsort -integer -index 0 $placed]
+    set half [expr {[llength $members] / 2}]
+    set count 0
+    set split 0
+    foreach entry $by_x {
+      if {$count >= $half} {
+        break
+      }
+      incr count [llength [lindex $entry 2]]
+      incr split
+    }
+    set parts [list [lrange $by_x 0 [expr {$split - 1}]] [lrange $by_x $split end]]
   }
 
   foreach number $numbers part $parts {
-    set band [um $band_height_um]
-    set keyed {}
-    foreach member $part {
-      lassign $member x y inst
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $inst]
+    set order {}
+    foreach group [snake_order $part] {
+      lappend order {*}[snake_order $group]
     }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
     # No chain ends on a synchronizer's first stage: that flop would then
     # drive the scan output as well as its second stage.
