@@ -25,17 +25,20 @@ foreach {pin count} $eco_hold_pins {
 puts "eco: $index hold buffers"
 
 # Legal places and routes for the new cells
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-lassign [split $signal_layers -] bottom top
-detailed_route -output_drc $reports/eco_violations.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+if {$index > 0} {
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom top
+  detailed_route -output_drc $reports/eco_violations.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
 
 # Reports
 extract_routed $results/eco.spef
 read_constraints
+read_spef $results/eco.spef
 report_worst_slack -max > $reports/eco_wns.txt
 report_worst_slack -min > $reports/eco_whs.txt
 foreach {pin count} $eco_hold_pins {

@@ -84,8 +84,8 @@ proc pin_plan {die_width die_height} {
 set lane_grid 0.432
 set sram_grid 2.16
 set receive_band 15.12
-set sram_channel 10.8
-set sram_centre_gap 64.8
+set sram_channel 16.2
+set sram_centre_gap 97.2
 set sram_order {fakeram_256x128 fakeram_256x128 fakeram_256x64 fakeram_256x64}
 
 # Power grid
@@ -145,16 +145,18 @@ set setup_margin 5
 set hold_margin 25
 
 # Hold ECO after routing
-# Sign-off of the routed top found the registers behind m_axis_tready short
-# of hold by up to 20 ps at the fast corner, with 70 ps or more of setup in
-# hand at the slow one. Their clock arrives about 50 ps after the register
-# that the port budgets count from. The flow's hold repair left them alone,
-# since its 25 ps margin would have cost more setup than they have.
+# m_axis_tready has a hold budget of 0 from the register that the port
+# budgets count from, and its three registers in axis_out sit four gates
+# behind the pin. The tree clocks them with the rest, so their hold rests on
+# the early and late derates over about 540 ps of tree on both sides, which
+# costs them 40 to 60 ps. The flow's hold repair leaves them alone; about
+# 20 ps a buffer at SS and 8 at FF close them, within the 160 ps of setup
+# that the port's 333 ps budget leaves.
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_pins {
-  u_axis_out.spare_valid$_DFF_P_/D 2
-  u_axis_out.m_axis_tvalid$_DFF_P_/D 2
-  u_axis_out.frame_sent$_SDFF_PP0_/D 1
+  u_axis_out.m_axis_tvalid$_DFF_P_/D 6
+  u_axis_out.beat_sent$_SDFF_PP0_/D 6
+  u_axis_out.spare_valid$_DFF_P_/D 4
 }
 
 # Routing
