@@ -221,12 +221,16 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 # A level that fails does not stop the next one from being judged. Give
 # SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# The lane is judged while the top is built on its views.
 signoff:
 	rm -rf $(BUILD)/tofd_lane $(BUILD)/tofd_top
-	$(MAKE) lane
-	$(MAKE) top
+	$(MAKE) lane lane-views
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/tofd_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tofd_lane || status=1; \
+	signoff run signoff/tofd_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tofd_lane > $(BUILD)/signoff/tofd_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) top || status=1; \
+	wait $$lane || status=1; \
+	cat $(BUILD)/signoff/tofd_lane.log; \
 	signoff run signoff/tofd_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tofd_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
