@@ -16,9 +16,9 @@ estimates.
 Outline and pins
 ================
 
-The die is 695.844 x 282.150 um. The eight lanes stand in a row along the
-south edge, ``u_lane0`` in the west, each 75.168 x 148.230 um, with 8.1 um
-channels and 18.9 um side margins. Lane i starts about 18.9 + 83.27 i um from
+The die is 666.468 x 274.860 um. The eight lanes stand in a row along the
+south edge, ``u_lane0`` in the west, each 71.496 x 140.940 um, with 8.1 um
+channels and 18.9 um side margins. Lane i starts about 18.9 + 79.60 i um from
 the west edge (the flow rounds it to a 0.432 um grid). The top routes signals
 on M2 to M7, and M8 and M9 carry power.
 
