@@ -267,9 +267,9 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
        not tested, only the core-domain case.
      - minor
      - open
-   * - Mutants that no bench run catches: the lane clock mux's scan input
-       (no run toggles ``scan_clk``), a pop from an empty deskew buffer (the
-       top's deskew control never pops an empty lane), and the top bits of
-       the SKP-add and result-drop counters, which need far longer runs.
+   * - The top bit of a 16-bit counter needs 32,768 events, far more than a
+       bench run holds, so a mutant there survives (at present bit 15 of
+       ``RESULT_DROPS``). The survivors that no port can see are listed
+       under Verification in the specification.
      - minor
      - open; listed by sign-off's mutants check

@@ -77,6 +77,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Directed runs at the lane's own ports: deskew errors that the top's
+# deskew control never provokes, 128 and more SKP adds, and capture in scan
+# mode. The main bench already has its twelve runs.
+[[extra_bench]]
+top = "tofd_lane_tb"
+files = ["tb/tofd_lane_tb.sv"]
+plusargs = ["+test=lane_desk_errors", "+test=lane_skp_adds", "+test=lane_scan_capture"]
+
 # The SRAMs stand in the bench's top-level RTL only.
 [[macro]]
 name = "fakeram_256x128"
