@@ -8,14 +8,34 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffers
-# Each goes next to the pin that it feeds, so that it delays that one
-# endpoint and nothing else.
+# Each chain goes in front of the first pin of the endpoint's shortest path
+# that its longest path does not pass, so that it delays the hold path and
+# leaves the setup path alone. Where both paths share every pin, that is the
+# endpoint itself.
+proc path_pins {endpoint delay} {
+  set path [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1]
+  lmap point [get_property $path points] { get_property $point pin }
+}
+
+proc hold_branch {endpoint} {
+  set setup_pins [lmap pin [path_pins $endpoint max] { get_full_name $pin }]
+  foreach pin [path_pins $endpoint min] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]
+        && [get_full_name $pin] ni $setup_pins} {
+      return $pin
+    }
+  }
+  return $endpoint
+}
+
 set index 0
 foreach {pin count} $eco_hold_pins {
-  set target [get_pins $pin]
-  if {![llength $target]} {
+  set endpoint [get_pins $pin]
+  if {![llength $endpoint]} {
     error "eco: no pin $pin"
   }
+  set target [hold_branch $endpoint]
+  puts "eco: $count buffers in front of [get_full_name $target] for $pin"
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index

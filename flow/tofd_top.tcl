@@ -146,17 +146,16 @@ set hold_margin 25
 
 # Hold ECO after routing
 # m_axis_tready has a hold budget of 0 from the register that the port
-# budgets count from, and its three registers in axis_out sit four gates
-# behind the pin. The tree clocks them with the rest, so their hold rests on
-# the early and late derates over about 540 ps of tree on both sides, which
-# costs them 40 to 60 ps. The flow's hold repair leaves them alone; about
-# 20 ps a buffer at SS and 8 at FF close them, within the 160 ps of setup
-# that the port's 333 ps budget leaves.
+# budgets count from, and three registers of axis_out sit a few gates behind
+# the pin. Their hold rests on the early and late derates over about 540 ps
+# of tree on both sides, which costs them 30 to 60 ps, and the flow's hold
+# repair leaves them short. About 25 ps a buffer at SS and 11 at FF close
+# them within the setup that the port's 333 ps budget leaves.
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_pins {
-  u_axis_out.m_axis_tvalid$_DFF_P_/D 6
-  u_axis_out.beat_sent$_SDFF_PP0_/D 6
-  u_axis_out.spare_valid$_DFF_P_/D 4
+  u_axis_out.m_axis_tvalid$_DFF_P_/D 4
+  u_axis_out.beat_sent$_SDFF_PP0_/D 4
+  u_axis_out.spare_valid$_DFF_P_/D 3
 }
 
 # Routing
