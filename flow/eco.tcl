@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # leaves the setup path alone. Where both paths share every pin, that is the
 # endpoint itself.
 proc path_pins {endpoint delay} {
-  set path [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1]
+  set path [lindex [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1 -sort_by_slack] 0]
   lmap point [get_property $path points] { get_property $point pin }
 }
 
