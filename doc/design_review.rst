@@ -273,3 +273,17 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
        under Verification in the specification.
      - minor
      - open; listed by sign-off's mutants check
+   * - The AXI port registers behind ``m_axis_tready`` have a timing window
+       of a few picoseconds. The port's budget (333 ps late, 0 ps early)
+       counts from a register on the 540 ps tree that matches the lanes', and
+       the 5% derates over both tree paths cost about 90 ps at SS on each
+       side. After routing, the short and the long path of ``spare_valid``
+       and several ``m_axis_tdata`` registers cannot both be met (setup
+       -31.9 ps at SS, hold -20.9 ps at FF in the flow).
+     - serious
+     - open; listed in the pending sign-off items. A register at the pin, or
+       a port budget with early margin, would widen the window.
+   * - The bench never reads ``RESULT_DROPS``, so any mutant of that counter
+       survives.
+     - minor
+     - open
