@@ -325,13 +325,13 @@ clock while ``scan_en`` is 1. There are 34 chains, all shifted by
      - 130
    * - 4 + 4i, 5 + 4i
      - lane i, ``core_clk``
-     - 4,540 each
+     - 4,381 (inverting) and 3,862
 
 An inverting chain delivers the complement of what was shifted in. The
 longest chain takes 12,703 cycles, 127 us at 100 MHz. The lengths are those of
-the run *First run of the project's own checks*. The lane's layout was the same
-in the second pass, and the top's chains passed the same shift check there
-without their lengths being recorded.
+the run *Closure pass: five engines, balanced tree, SPEF read*, whose scan
+shift check shifted every chain with its length and polarity. The lane's core
+chains follow the clock gates, so their lengths differ.
 
 Hand-off views
 ==============

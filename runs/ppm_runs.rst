@@ -12,9 +12,11 @@ are 24 words late in ``ppm_minus`` and ``ppm_plus``, and every odd lane in
 ``ppm_zero``, which also resets one lane at 0 and one at 24 words of skew and
 lets them rejoin.
 
-The netlists were those of the run *Second pass: sign-off of both levels,
-hold ECO, freeze* (the lane of its second route and the top after its hold
-ECO), with ``HIST_ENGINES`` = 6. They ran in four states from an unknown
+The netlists are those of the run *Closure pass: five engines, balanced
+tree, SPEF read*, with ``HIST_ENGINES`` = 5. The generated tables below come
+from them. The hand-written table of the failing run comes from the earlier
+six-engine netlists of the run *Second pass: sign-off of both levels, hold
+ECO, freeze*, on which the same three errors appeared. They ran in four states from an unknown
 start, with the kit's cell models and the project's LVT and SLVT wrappers,
 which give every flop 50 ps from clock to output, and without the cells'
 timing checks.
@@ -95,5 +97,5 @@ Not run or not checked
 * No run had cell or wire delays beyond the models' 50 ps from clock to
   output.
 * Each case ran with one seed.
-* The netlists and cases are those of the build with six histogram engines
-  a lane. A rebuild with another count needs the runs again.
+* The hand-written table of ``ppm_minus`` was not redone on the five-engine
+  netlists; the bench's errors there were the same three lines.
