@@ -9,3 +9,5 @@ third-route,tofd_top,final,34933,13003,69583.097,3.3,107575,56,33.20,0.00,-21.90
 second-pass,tofd_lane,final,40618,10031,6044.926,5.3,7570,71,42.00,0.00,-5.20,5,0,same layout as second-route; sign-off passes every check (make signoff on 01224a8)
 second-pass,tofd_top,final,34966,13003,74374.315,,107501,56,39.77,0.00,-22.02,2,0,before the hold ECO; sign-off hold -19.7 ps at FF on three m_axis_tready port registers; the flow's own hold list names SRAM pins that sign-off passes
 hold-eco,tofd_top,eco,34966,13003,74374.315,,107501,56,39.77,0.00,-22.02,2,0,five BUFx2 before three port registers; sign-off slack passes in both modes at every corner
+closure-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,30.70,0.00,9.40,0,0,five engines; chains by clock gate; timing on wires read back; sign-off passes every check
+closure-pass,tofd_top,final,34924,13003,66394.413,,99463,56,-31.90,,-20.90,0,0,balanced to the lanes' real insertion; AXI port registers behind m_axis_tready miss in a window of a few ps

@@ -3,19 +3,19 @@ tofd_lane,bench_hist_free_cycles,13
 tofd_lane,bench_lane_accept_pct,100
 tofd_lane,bench_traffic_from_ns,508
 tofd_lane,bench_traffic_to_ns,4964
-tofd_lane,cell_area_um2,7522.24
-tofd_lane,core_area_um2,10664.3
-tofd_lane,die_area_um2,11142.2
+tofd_lane,cell_area_um2,6525.03
+tofd_lane,core_area_um2,9622.45
+tofd_lane,die_area_um2,10076.6
 tofd_lane,excepted_endpoints,429
 tofd_lane,exceptions,39
-tofd_lane,hold_slack_ns,0.008444
+tofd_lane,hold_slack_ns,0.009313
 tofd_lane,max_delays_ns,15.165
 tofd_lane,period_ns,0.667
-tofd_lane,power_mw,3.71666
-tofd_lane,setup_slack_ns,0.0156
-tofd_lane,synth_cells,40618
-tofd_lane,timed_endpoints,40535
-tofd_lane,wire_length_um,200063
+tofd_lane,power_mw,3.49397
+tofd_lane,setup_slack_ns,0.036705
+tofd_lane,synth_cells,36302
+tofd_lane,timed_endpoints,37181
+tofd_lane,wire_length_um,189585
 tofd_top,bench_hist_free_cycles,13
 tofd_top,bench_lane_accept_pct,100
 tofd_top,bench_traffic_from_ns,508
