@@ -178,8 +178,7 @@ Each clock path has one clock mux, which selects ``scan_clk`` while
 ``scan_mode`` is 1. There are no generated clocks.
 
 The insertion delays below are from the flat timing of both routed levels in
-the run *Second pass: sign-off of both levels, hold ECO, freeze*, at SS,
-without the on-chip-variation derates.
+the run *Closure pass: five engines, balanced tree, SPEF read*.
 
 .. list-table::
    :header-rows: 1
@@ -189,21 +188,21 @@ without the on-chip-variation derates.
      - Skew
      - Limits
    * - ``core_clk``, top pin to every register of both levels
-     - 432.0 to 542.1 ps
-     - 110.1 ps at SS, 81.2 ps at FF
+     - at most 572.6 ps at SS, 353.7 ps at FF
+     - 108.1 ps at SS, 64.9 ps at FF
      - 650 ps, 120 ps
    * - ``lane_rclk[i]``, lane port to its registers
-     - at most 340.5 ps
-     - 35.4 ps
+     - at most 330.2 ps at SS
+     - 38.5 ps
      - 380 ps, 60 ps
 
 The SoC must match two figures. The AXI and ring budgets below count from
 the top's register nearest the mean ``core_clk`` arrival of the top's own
-registers, about 457 ps after the pin at SS (the lanes' registers see it at
-about 507 ps). The SoC's registers on the AXI link must therefore be clocked
-close to 457 ps after the ``core_clk`` pin, or the difference comes out of
-the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
-lane i's registers, at most 340.5 ps after the lane port, which is a short
+registers, about 544 ps after the pin at SS with late derates, where the
+lanes' registers see it within about 9 ps of that. The SoC's registers on
+the AXI link must therefore be clocked close to that arrival, or the
+difference comes out of the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
+lane i's registers, at most 330.2 ps after the lane port, which is a short
 wire across the PHY strip from the top's pin. Each PHY's launch must be
 timed against that arrival.
 
