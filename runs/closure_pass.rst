@@ -149,6 +149,29 @@ coverage 99.56% of lines and 99.35% of branches. A first run without
 six-engine lane recorded in runs/signoff.csv, which is why the second run
 recorded anew.
 
+``signoff run signoff/tofd_top.toml --record`` on the top of this pass had
+reached these lines when this record was written (the routing and DRC checks
+were still running)::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        36 of 42 items passed
+           fail setup/func/SS: -0.031506 ns (at least 0), m_axis_tready to u_axis_out.spare_valid$_DFF_P_/D; 17 of 27369 endpoints miss
+           fail hold/func/FF: -0.017839 ns (at least 0), m_axis_tready to u_axis_out.m_axis_tdata[1]$_DFFE_PP_/D; 19 of 27342 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  power        12 of 12 items passed
+
+Every failing endpoint is an AXI port register behind ``m_axis_tready``.
+Sign-off's worst setup (-31.5 ps) and hold (-17.8 ps at FF) lie within 3 ps
+of the flow's own (-31.9 and -20.9 ps), so the flow now times what sign-off
+times. The top is therefore not signed off.
+
+The own checks of this pass: the X check on RTL and netlists, the scan shift
+through 4 lane chains and 34 top chains, the 16 Gray buses, the SLVT share
+(5.75% in the lane, 2.23% at the top), the floorplan, the M6 bands with a
+trial route, and the read-back of the hand-off views all pass. Flat timing
+fails as above.
+
 Not run in this pass
 ====================
 
