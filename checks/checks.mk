@@ -212,7 +212,7 @@ $(CHECKS_DIR)/flat/$(1)_$(call corner_name,$(2)).txt: $(LAYOUT_NETLISTS) checks/
 	@mkdir -p $$(@D)
 	@echo "flat timing, $(1) mode at the $(call corner_name,$(2)) corner"
 	@rm -f $$(basename $$@)_paths.txt
-	@$(call flat_command,$(call corner_kit,$(2)),$(LAYOUT_NETLISTS),constraints/tofd_top_$(1).sdc,$(TOP_SPEF),$(FLAT_CLOCKS),$(1),$(call corner_name,$(2)),$(CHECK_LANES),$(if $(filter func,$(1)),constraints/tofd_lane_crossings.sdc),$(call tree_clocks,$(CHECK_LANES)),$$@.part,$$(basename $$@)_paths.txt) \
+	@$(call flat_command,$(call corner_kit,$(2)),$(LAYOUT_NETLISTS),constraints/tofd_top_$(1).sdc,$(TOP_SPEF),$(FLAT_CLOCKS),$(1),$(call corner_name,$(2)),$(CHECK_LANES),constraints/tofd_lane_$(if $(filter func,$(1)),crossings,shift_crossings).sdc,$(call tree_clocks,$(CHECK_LANES)),$$@.part,$$(basename $$@)_paths.txt) \
 	  > $$(basename $$@).log 2>&1 || { tail -n 20 $$(basename $$@).log; exit 1; }
 	@mv $$@.part $$@
 endef

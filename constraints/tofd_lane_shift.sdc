@@ -41,8 +41,4 @@ set_output_delay {*}$test -min 0 $data_outputs
 set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
 
-# Synchronizers
-# While the chains shift, every flop takes SI, so the synchronizers' first
-# stages capture nothing at D. Their D pins keep the functional mode's
-# bound; a hold check here would only pad the crossings with buffers.
-set_false_path -hold -to [get_pins {*.meta*/D}]
+source constraints/tofd_lane_shift_crossings.sdc
