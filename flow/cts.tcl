@@ -33,6 +33,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Gates with one clock net on two inputs
+# Synthesis builds each clock mux with a consensus term, so the functional
+# clock reaches the mux on two pins. The tree builder gives each pin a leaf
+# of its own, and the timer then takes the early arrival through one leaf
+# and the late one through the other: 46 ps at SS on every path that
+# counts from a register behind the mux against one outside the common
+# tree, port budgets first. We note those pins here and put them back on
+# one leaf once the tree stands.
+set shared_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    continue
+  }
+  set by_net {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net iterms} $by_net {
+    if {[llength $iterms] > 1} {
+      lappend shared_clock_pins $iterms
+    }
+  }
+}
+
 # Clock trees, LVT cells only
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -171,6 +198,31 @@ if {[llength $block_scan_clocks]} {
   puts "cts: scan clock tree of [llength $block_scan_clocks] block pins, [llength $::scan_tree_buffers] buffers"
   set_dont_touch [get_cells $::scan_tree_buffers]
   set_dont_touch [get_nets [lmap name $::scan_tree_buffers { string cat $name _net }]]
+}
+
+# Clock mux pins back on one leaf: the first pin's, whose buffer the tree
+# builder sized for it. A leaf left without loads goes.
+foreach iterms $shared_clock_pins {
+  set first [lindex $iterms 0]
+  set net [$first getNet]
+  foreach iterm [lrange $iterms 1 end] {
+    set other [$iterm getNet]
+    if {$other eq $net} {
+      continue
+    }
+    set leaf [driver_of $other]
+    if {$leaf eq "NULL" || [driver_of $net] eq "NULL" || ![string match clkbuf_* [$leaf getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$net getName]"
+    if {[llength [$other getITerms]] == 1} {
+      puts "cts: [$leaf getName] removed"
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $other
+    }
+  }
 }
 global_connect
 
