@@ -1,4 +1,4 @@
-# Hold ECO on the routed database: delay buffers in front of listed pins
+# Timing ECO on the routed database
 
 source flow/open.tcl
 source flow/extract.tcl
@@ -6,63 +6,187 @@ run_hook eco
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom top
 
-# Buffers
-# Each chain goes in front of the first pin of the endpoint's shortest path
-# that its longest path does not pass, so that it delays the hold path and
-# leaves the setup path alone. Where both paths share every pin, that is the
-# endpoint itself.
-proc path_pins {endpoint delay} {
-  set path [lindex [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1 -sort_by_slack] 0]
-  lmap point [get_property $path points] { get_property $point pin }
+# The routed timing, as sign-off reads it
+proc routed_timing {spef} {
+  extract_routed $spef
+  read_constraints
+  read_spef $spef
 }
 
-proc hold_branch {endpoint} {
-  set setup_pins [lmap pin [path_pins $endpoint max] { get_full_name $pin }]
-  foreach pin [path_pins $endpoint min] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]
-        && [get_full_name $pin] ni $setup_pins} {
-      return $pin
+# Ends under a target, worst first, each once
+proc missing_ends {delay target} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_full_name $pin] ni [lmap end $ends { get_full_name $end }]} {
+      lappend ends $pin
     }
   }
-  return $endpoint
+  return $ends
 }
 
-set index 0
-foreach {pin count} $eco_hold_pins {
-  set endpoint [get_pins $pin]
-  if {![llength $endpoint]} {
-    error "eco: no pin $pin"
-  }
-  set target [hold_branch $endpoint]
-  puts "eco: $count buffers in front of [get_full_name $target] for $pin"
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $target \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    incr index
-  }
+proc worst_path {pin delay} {
+  lindex [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -sort_by_slack] 0
 }
-puts "eco: $index hold buffers"
 
-# Legal places and routes for the new cells
-if {$index > 0} {
+proc end_slack {pin delay} {
+  set path [worst_path $pin $delay]
+  if {$path eq ""} {
+    return 1e9
+  }
+  get_property $path slack
+}
+
+# Setup: hold buffers off the late path
+# Of the hold repair's buffers on a path that misses setup, the one with
+# the most hold room comes out first. Where none has room, it comes out all
+# the same, and the hold step below pads the early paths that lose it on
+# their own branches, which the shared buffer had padded for them.
+proc hold_room_without {inst} {
+  set output [get_pins [get_full_name $inst]/Y]
+  set input [get_pins [get_full_name $inst]/A]
+  set room 1e9
+  foreach scene $::eco_hold_scenes {
+    set path [lindex [find_timing_paths -path_delay min -through $output -scenes $scene -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set at {}
+    foreach point [get_property $path points] {
+      dict set at [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set delay [expr {[dict get $at [get_full_name $output]] - [dict get $at [get_full_name $input]]}]
+    set room [expr {min($room, [get_property $path slack] - $delay)}]
+  }
+  return $room
+}
+
+proc removable {inst} {
+  foreach pattern $::eco_removable {
+    if {[string match $pattern [get_full_name $inst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc mend_setup {end} {
+  set removed 0
+  while {[end_slack $end max] < $::eco_setup_target} {
+    set best ""
+    set best_room 0
+    foreach point [get_property [worst_path $end max] points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {![removable $inst] || ![string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+        continue
+      }
+      set room [hold_room_without $inst]
+      if {$best eq "" || $room > $best_room} {
+        set best $inst
+        set best_room $room
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    remove_buffers $best
+    incr removed
+  }
+  return $removed
+}
+
+# Hold: a buffer in front of the pin of the early path nearest its end,
+# the slowest of the list that every late path through it can take. Where
+# none fits, the end is left as it is.
+proc mend_hold {end} {
+  set added 0
+  while {[end_slack $end min] < $::eco_hold_target && $added < $::eco_buffers_per_end} {
+    set found ""
+    foreach point [lreverse [get_property [worst_path $end min] points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+        set found $pin
+        break
+      }
+    }
+    if {$found eq "" || [get_property $found slack_max] < $::eco_setup_target} {
+      break
+    }
+    set kept ""
+    foreach cell $::eco_hold_buffers {
+      set created [insert_buffer -buffer_cell $cell -load_pins $found \
+        -buffer_name eco_hold_$::eco_index -net_name eco_hold_net_$::eco_index]
+      incr ::eco_index
+      set buffer [get_cells [$created getName]]
+      if {[get_property [get_pins [get_full_name $buffer]/Y] slack_max] >= $::eco_setup_target} {
+        set kept $buffer
+        break
+      }
+      remove_buffers $buffer
+      incr ::eco_trials
+    }
+    if {$kept eq ""} {
+      break
+    }
+    incr added
+  }
+  return $added
+}
+
+# Rounds
+# Each round mends what the last extraction shows, then places and routes
+# the changes. The new and merged nets have no wires in the timer until the
+# next extraction, so a round can leave a little for the next.
+set ::eco_index 0
+set ::eco_trials 0
+routed_timing $results/eco_0.spef
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set late [missing_ends max $eco_setup_target]
+  set early [missing_ends min $eco_hold_target]
+  puts "eco: round $round, [llength $late] ends under the setup target, [llength $early] under the hold target"
+  if {![llength $late] && ![llength $early]} {
+    break
+  }
+  global_route -start_incremental
+  set removed 0
+  foreach end $late {
+    incr removed [mend_setup $end]
+  }
+  set added 0
+  foreach end [missing_ends min $eco_hold_target] {
+    incr added [mend_hold $end]
+  }
+  puts "eco: round $round removed $removed buffers and added $added"
+  foreach end [concat [missing_ends max $eco_setup_target] [missing_ends min $eco_hold_target]] {
+    puts "eco: round $round leaves [get_full_name $end] at [format %.1f [end_slack $end max]] / [format %.1f [end_slack $end min]] ps"
+  }
+  # A buffer tried and taken out again still leaves its nets to route.
+  if {$removed + $added + $::eco_trials == 0} {
+    global_route -end_incremental
+    break
+  }
+  set ::eco_trials 0
   detailed_placement
   check_placement -verbose
-  global_route -start_incremental
   global_route -end_incremental
-  lassign [split $signal_layers -] bottom top
   detailed_route -output_drc $reports/eco_violations.rpt \
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  routed_timing $results/eco_$round.spef
 }
 
 # Reports
-extract_routed $results/eco.spef
-read_constraints
-read_spef $results/eco.spef
 report_worst_slack -max > $reports/eco_wns.txt
 report_worst_slack -min > $reports/eco_whs.txt
-foreach {pin count} $eco_hold_pins {
-  report_checks -path_delay min_max -to [get_pins $pin] -digits 1 >> $reports/eco_paths.txt
+set report [open $reports/eco_paths.txt w]
+close $report
+foreach end [concat [missing_ends max 0] [missing_ends min 0]] {
+  report_checks -path_delay min_max -to $end -digits 1 >> $reports/eco_paths.txt
 }
 
 save_stage

@@ -144,19 +144,21 @@ set scan_tree_offset 3.0
 set setup_margin 5
 set hold_margin 25
 
-# Hold ECO after routing
-# m_axis_tready has a hold budget of 0 from the register that the port
-# budgets count from, and three registers of axis_out sit a few gates behind
-# the pin. Their hold rests on the early and late derates over about 540 ps
-# of tree on both sides, which costs them 30 to 60 ps, and the flow's hold
-# repair leaves them short. About 25 ps a buffer at SS and 11 at FF close
-# them within the setup that the port's 333 ps budget leaves.
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-set eco_hold_pins {
-  u_axis_out.m_axis_tvalid$_DFF_P_/D 4
-  u_axis_out.beat_sent$_SDFF_PP0_/D 4
-  u_axis_out.spare_valid$_DFF_P_/D 3
-}
+# Timing ECO after routing
+# The hold repair pads shared stretches of logic, and a path through such a
+# pad can then miss setup where its own branch needed none. The registers
+# behind m_axis_tready are the main case: the port's budgets of 333 ps and
+# 0 leave each a window of a few tens of picoseconds once the derates over
+# both trees are counted. The ECO takes such pads out and pads the early
+# paths on their own branches. A buffer adds about 25 ps at SS and 12 ps at
+# FF in RVT, less in LVT and SLVT.
+set eco_setup_target 4
+set eco_hold_target 4
+set eco_hold_scenes {slow fast shift_slow shift_fast}
+set eco_removable {hold* eco_hold_*}
+set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set eco_buffers_per_end 6
+set eco_rounds 3
 
 # Routing
 set route_adjustments {M2 0.5 M3 0.3}
