@@ -60,6 +60,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Nets that a clock port reaches through buffers alone
+proc nets_behind_buffers {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[nets_behind_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set core_port_nets [nets_behind_buffers [[$block findBTerm core_clk] getNet]]
+set scan_port_nets [nets_behind_buffers [[$block findBTerm scan_clk] getNet]]
+set core_mux NULL
+set scan_mux_pins {}
+foreach iterms $shared_clock_pins {
+  if {[[lindex $iterms 0] getNet] in $core_port_nets} {
+    set core_mux [[lindex $iterms 0] getInst]
+  }
+  if {[[lindex $iterms 0] getNet] in $scan_port_nets} {
+    lappend scan_mux_pins $iterms
+  }
+}
+
 # Clock trees, LVT cells only
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -222,6 +246,37 @@ foreach iterms $shared_clock_pins {
       odb::dbInst_destroy $leaf
       odb::dbNet_destroy $other
     }
+  }
+}
+# Trim of the tree behind the core clock mux
+# The tree builder balances the top's own registers against the lanes'
+# pins plus the insertion in the lane's view, within its skew bound. Flat
+# timing then found the lanes' registers later than the top's, and the
+# trim buffer delays the top's own tree by about that much.
+if {[info exists core_tree_trim] && $core_mux ne "NULL"} {
+  set tree_root [[$core_mux findITerm Y] getNet]
+  insert_buffer -buffer_cell $core_tree_trim -net [$tree_root getName] \
+    -buffer_name core_tree_trim -net_name core_tree_trim_net
+  puts "cts: $core_tree_trim after [$core_mux getName] on [$tree_root getName]"
+}
+# Delay in front of the clock muxes' scan inputs
+# In the shift mode the top's registers take scan_clk through their muxes
+# straight from the port, while the lanes' registers sit behind the scan
+# clock tree above the lanes and the lanes' own trees. A chain of buffers
+# in front of each mux's scan pins brings the top's registers to the
+# lanes' arrival. Only scan_clk passes it, so the functional mode keeps
+# its trees as they are.
+if {[info exists scan_mux_delay]} {
+  lassign $scan_mux_delay cell count
+  set index 0
+  foreach iterms $scan_mux_pins {
+    set pins [get_pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -buffer_name scan_mux_delay_$index -net_name scan_mux_delay_net_$index
+      incr index
+    }
+    puts "cts: $count x $cell in front of [[[lindex $iterms 0] getInst] getName]'s scan clock pins"
   }
 }
 global_connect

@@ -20,7 +20,11 @@ read_constraints
 read_spef $results/drt.spef
 report_worst_slack -min > $reports/drt_whs_routed.txt
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists routed_hold_options]} {
+  repair_timing -hold -hold_margin $hold_margin {*}$routed_hold_options
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/drt_violations.rpt \

@@ -101,40 +101,105 @@ proc mend_setup {end} {
   return $removed
 }
 
-# Hold: a buffer in front of the pin of the early path nearest its end,
-# the slowest of the list that every late path through it can take. Where
-# none fits, the end is left as it is.
+# Faster twin of a cell: the same cell in the next lower threshold
+proc faster_cell {inst} {
+  set name [get_property [get_lib_cells -of_objects $inst] name]
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *_ASAP7_75t$from $name]} {
+      set twin [string range $name 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells */$twin]]} {
+        return $twin
+      }
+    }
+  }
+  return ""
+}
+
+proc path_names {path} {
+  lmap point [get_property $path points] { get_full_name [get_property $point pin] }
+}
+
+# Setup room on the late path alone: cells of the end's late path that its
+# early path does not pass go to their faster threshold, slowest first.
+# The twins share the footprint, so no wire moves.
+proc late_only_room {end} {
+  set early [path_names [worst_path $end min]]
+  set best ""
+  set best_delay 0
+  set previous ""
+  foreach point [get_property [worst_path $end max] points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "output" && $previous ne "" && $name ni $early} {
+      set inst [get_cells -of_objects $pin]
+      set delay [expr {[get_property $point arrival] - $previous}]
+      if {[faster_cell $inst] ne "" && $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous [get_property $point arrival]
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  if {[catch {replace_cell $best [faster_cell $best]}]} {
+    return 0
+  }
+  return 1
+}
+
+# Hold: a buffer in front of a pin of the early path, first where the late
+# path does not pass and nearest the end, the slowest of the list that
+# every late path through the pin can take. Where none fits, the late path
+# is made faster on its own cells and the search is made again.
 proc mend_hold {end} {
   set added 0
+  set swaps 0
   while {[end_slack $end min] < $::eco_hold_target && $added < $::eco_buffers_per_end} {
-    set found ""
+    set late [path_names [worst_path $end max]]
+    set own {}
+    set shared {}
     foreach point [lreverse [get_property [worst_path $end min] points]] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
-        set found $pin
-        break
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+        continue
       }
-    }
-    if {$found eq "" || [get_property $found slack_max] < $::eco_setup_target} {
-      break
+      if {[get_full_name $pin] in $late} {
+        lappend shared $pin
+      } else {
+        lappend own $pin
+      }
     }
     set kept ""
-    foreach cell $::eco_hold_buffers {
-      set created [insert_buffer -buffer_cell $cell -load_pins $found \
-        -buffer_name eco_hold_$::eco_index -net_name eco_hold_net_$::eco_index]
-      incr ::eco_index
-      set buffer [get_cells [$created getName]]
-      if {[get_property [get_pins [get_full_name $buffer]/Y] slack_max] >= $::eco_setup_target} {
-        set kept $buffer
+    foreach pin [concat $own $shared] {
+      if {[get_property $pin slack_max] < $::eco_setup_target} {
+        continue
+      }
+      foreach cell $::eco_hold_buffers {
+        set created [insert_buffer -buffer_cell $cell -load_pins $pin \
+          -buffer_name eco_hold_$::eco_index -net_name eco_hold_net_$::eco_index]
+        incr ::eco_index
+        set buffer [get_cells [$created getName]]
+        if {[get_property [get_pins [get_full_name $buffer]/Y] slack_max] >= $::eco_setup_target} {
+          set kept $buffer
+          break
+        }
+        remove_buffers $buffer
+        incr ::eco_trials
+      }
+      if {$kept ne ""} {
         break
       }
-      remove_buffers $buffer
-      incr ::eco_trials
     }
-    if {$kept eq ""} {
+    if {$kept ne ""} {
+      incr added
+    } elseif {$swaps < $::eco_swaps_per_end && [late_only_room $end]} {
+      incr swaps
+      incr ::eco_swaps
+    } else {
       break
     }
-    incr added
   }
   return $added
 }
@@ -145,6 +210,7 @@ proc mend_hold {end} {
 # next extraction, so a round can leave a little for the next.
 set ::eco_index 0
 set ::eco_trials 0
+set ::eco_swaps 0
 routed_timing $results/eco_0.spef
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set late [missing_ends max $eco_setup_target]
@@ -162,16 +228,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach end [missing_ends min $eco_hold_target] {
     incr added [mend_hold $end]
   }
-  puts "eco: round $round removed $removed buffers and added $added"
+  puts "eco: round $round removed $removed buffers, added $added and swapped $::eco_swaps cells"
   foreach end [concat [missing_ends max $eco_setup_target] [missing_ends min $eco_hold_target]] {
     puts "eco: round $round leaves [get_full_name $end] at [format %.1f [end_slack $end max]] / [format %.1f [end_slack $end min]] ps"
   }
   # A buffer tried and taken out again still leaves its nets to route.
-  if {$removed + $added + $::eco_trials == 0} {
+  if {$removed + $added + $::eco_trials + $::eco_swaps == 0} {
     global_route -end_incremental
     break
   }
   set ::eco_trials 0
+  set ::eco_swaps 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -131,6 +131,16 @@ set scan_chains {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 50
 
+# One buffer behind the core clock mux delays the top's own registers to
+# the lanes' mean arrival: flat timing of the five-engine layouts put the
+# lanes' registers 18 ps after the top's at SS.
+set core_tree_trim BUFx4_ASAP7_75t_L
+
+# In the shift mode flat timing put the lanes' registers about 100 ps at FF
+# and 170 ps at SS after the top's, so the muxes' scan inputs get a chain
+# of seven buffers, about 14 ps at FF and 25 ps at SS each.
+set scan_mux_delay {BUFx4_ASAP7_75t_L 7}
+
 # The lanes' scan clock pins get a tree of their own, in the strip above
 # the lanes
 set scan_tree_buffer BUFx16f_ASAP7_75t_L
@@ -143,6 +153,11 @@ set scan_tree_offset 3.0
 # top keeps a wider hold margin than the lane.
 set setup_margin 5
 set hold_margin 25
+
+# After routing, hold repair pads only the ends under the margin. By
+# default it also pads ends that meet it, which took 7,900 buffers for 164
+# ends on the routed top. The timing ECO mends what is left.
+set routed_hold_options {-hold_missed_only}
 
 # Timing ECO after routing
 # The hold repair pads shared stretches of logic, and a path through such a
@@ -158,6 +173,7 @@ set eco_hold_scenes {slow fast shift_slow shift_fast}
 set eco_removable {hold* eco_hold_*}
 set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set eco_buffers_per_end 6
+set eco_swaps_per_end 4
 set eco_rounds 3
 
 # Routing
