@@ -45,10 +45,6 @@ set_output_delay {*}$test -min 0 $data_outputs
 set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n lane_rst_n[*]}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n lane_rst_n[*]}]
 
-# The lanes' view checks their reset pins against the functional clocks,
-# which this mode holds low, so the bound above ends at the pins here.
-set_max_delay 667 -ignore_clock_latency -to [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n u_lane*/ring_rst_n}]
-
 # Synchronizers
 # While the chains shift, every flop takes SI, so the synchronizers' first
 # stages capture nothing at D. Their D pins keep the functional mode's
