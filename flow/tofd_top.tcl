@@ -136,10 +136,12 @@ set clock_max_skew 50
 # lanes' registers 18 ps after the top's at SS.
 set core_tree_trim BUFx4_ASAP7_75t_L
 
-# In the shift mode flat timing put the lanes' registers about 100 ps at FF
-# and 170 ps at SS after the top's, so the muxes' scan inputs get a chain
-# of seven buffers, about 14 ps at FF and 25 ps at SS each.
-set scan_mux_delay {BUFx4_ASAP7_75t_L 7}
+# In the shift mode flat timing put the lanes' registers about 100 ps after
+# the top's at FF and about 95 ps at SS, much of it in wires. The muxes'
+# scan inputs get five buffers, about 14 ps at FF and 25 ps at SS each,
+# which with the trim above leave both corners a margin: seven left the
+# AXI input's hold in shift 27 ps short at SS.
+set scan_mux_delay {BUFx4_ASAP7_75t_L 5}
 
 # The lanes' scan clock pins get a tree of their own, in the strip above
 # the lanes
