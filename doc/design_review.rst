@@ -273,16 +273,18 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
        under Verification in the specification.
      - minor
      - open; listed by sign-off's mutants check
-   * - The AXI port registers behind ``m_axis_tready`` have a timing window
-       of a few picoseconds. The port's budget (333 ps late, 0 ps early)
-       counts from a register on the 540 ps tree that matches the lanes', and
-       the 5% derates over both tree paths cost about 90 ps at SS on each
-       side. After routing, the short and the long path of ``spare_valid``
-       and several ``m_axis_tdata`` registers cannot both be met (setup
-       -31.9 ps at SS, hold -20.9 ps at FF in the flow).
+   * - The AXI port registers behind ``m_axis_tready`` have a narrow timing
+       window. The port's budget (333 ps late, 0 ps early) counts from a
+       register on the tree that matches the lanes', and the 5% derates over
+       both tree paths cost about 50 ps at SS on each side. The clock muxes'
+       two functional-clock pins on separate leaves cost another 46 ps at SS,
+       and hold pads shared with the late paths left ``spare_valid`` and
+       several ``m_axis_tdata`` registers unable to meet both checks.
      - serious
-     - open; listed in the pending sign-off items. A register at the pin, or
-       a port budget with early margin, would widen the window.
+     - closed: both mux pins on one leaf, and a timing ECO that pads each
+       early path on its own branch (runs/signoff_pass.rst). The registers
+       keep a few picoseconds of margin, so a change near ``axis_out``
+       needs the ECO again.
    * - The bench never reads ``RESULT_DROPS``, so any mutant of that counter
        survives.
      - minor

@@ -178,7 +178,7 @@ Each clock path has one clock mux, which selects ``scan_clk`` while
 ``scan_mode`` is 1. There are no generated clocks.
 
 The insertion delays below are from the flat timing of both routed levels in
-the run *Closure pass: five engines, balanced tree, SPEF read*.
+the run *Sign-off pass: clock mux pins and timing ECO*.
 
 .. list-table::
    :header-rows: 1
@@ -188,21 +188,23 @@ the run *Closure pass: five engines, balanced tree, SPEF read*.
      - Skew
      - Limits
    * - ``core_clk``, top pin to every register of both levels
-     - at most 572.6 ps at SS, 353.7 ps at FF
-     - 108.1 ps at SS, 64.9 ps at FF
+     - at most 574.7 ps at SS, 348.8 ps at FF
+     - 88.3 ps at SS, 54.2 ps at FF
      - 650 ps, 120 ps
    * - ``lane_rclk[i]``, lane port to its registers
-     - at most 330.2 ps at SS
-     - 38.5 ps
+     - at most 329.3 ps at SS
+     - 37.0 ps
      - 380 ps, 60 ps
 
 The SoC must match two figures. The AXI and ring budgets below count from
 the top's register nearest the mean ``core_clk`` arrival of the top's own
-registers, about 544 ps after the pin at SS with late derates, where the
-lanes' registers see it within about 9 ps of that. The SoC's registers on
+registers, about 553 ps after the pin at SS with late derates. A buffer
+behind the core clock mux holds the top's registers at the lanes' mean
+arrival, and flat timing of both levels meets the AXI budgets with 7.6 ps
+of setup slack at SS. The SoC's registers on
 the AXI link must therefore be clocked close to that arrival, or the
 difference comes out of the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
-lane i's registers, at most 330.2 ps after the lane port, which is a short
+lane i's registers, at most 329.3 ps after the lane port, which is a short
 wire across the PHY strip from the top's pin. Each PHY's launch must be
 timed against that arrival.
 
@@ -328,7 +330,7 @@ clock while ``scan_en`` is 1. There are 34 chains, all shifted by
 
 An inverting chain delivers the complement of what was shifted in. The
 longest chain takes 12,703 cycles, 127 us at 100 MHz. The lengths are those of
-the run *Closure pass: five engines, balanced tree, SPEF read*, whose scan
+the run *Sign-off pass: clock mux pins and timing ECO*, whose scan
 shift check shifted every chain with its length and polarity. The lane's core
 chains follow the clock gates, so their lengths differ.
 
@@ -423,15 +425,15 @@ with ``tofd_lane.lef lacks res_valid``. The check does not judge layout rules
 or connectivity: the top's GDS is judged by the sign-off DRC and LVS, and the
 lane's abstract and timing views by the top's sign-off, which reads them.
 
-For the views read back at commit 05dd6f6 (on the routed databases of the
-sign-off record's run), the check reported:
+For the views read back on the layouts of commit e881dfb (the run *Sign-off
+pass: clock mux pins and timing ECO*), the check reported:
 
 .. code-block:: text
 
-   views: tofd_top.v 2384150 instances, tofd_top_logic.v 65930, 523 ports
+   views: tofd_top.v 2253373 instances, tofd_top_logic.v 64247, 523 ports
    views: tofd_top.lef 523 signal pins and VDD, VSS; tofd_top_fast.lib 523 pins, ...
-   views: tofd_top.spef 70102 nets and 65930 instances
-   views: GDS tofd_top 695.844 x 282.150 um, 8 tofd_lane, 4 fakeram_256x128, 4 fakeram_256x64
+   views: tofd_top.spef 68432 nets and 64247 instances
+   views: GDS tofd_top 666.468 x 274.860 um, 8 tofd_lane, 4 fakeram_256x128, 4 fakeram_256x64
    views: tofd_top views read back
 
 Estimates and limits
@@ -465,13 +467,6 @@ items, and matter at the boundary:
    * - Case
      - Effect at the boundary
      - Status
-   * - Flat timing over both levels misses ``func`` setup by 41.0 ps at SS
-       into the AXI port registers, and ``shift`` hold by 12.0 ps at FF at
-       ``m_axis_tdata`` and ``m_axis_tlast``
-     - The AXI budgets hold in the top's own sign-off but not when the lanes'
-       clock arrival sets the reference, about 50 ps later than the top's
-       registers.
-     - open, run *Second pass: sign-off of both levels, hold ECO, freeze*
    * - A lane joins while the AXI ready is held low across a MARK and the
        merge is a whole frame behind
      - That lane's first frame of results leaves one frame early.
@@ -486,9 +481,11 @@ items, and matter at the boundary:
    * - A lane reset while a register read crosses into that lane's domain
      - not tested
      - open
-   * - The lanes' reset pins have no timing check in the lane's view
-     - The timer lists the 24 pins as unconstrained, although the top bounds
-       the wire to them.
+   * - The lanes' reset pins have no timing check in the lane's view in the
+       shift mode
+     - The timer lists the 24 pins as unconstrained in that mode. In the
+       functional mode the view's recovery checks time the top's bound to
+       them.
      - open
 
 What was not checked
