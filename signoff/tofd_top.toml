@@ -224,7 +224,6 @@ sources.VSS = [
   ["M9", 567.760, 40.000],
   ["M9", 589.360, 40.000],
   ["M9", 632.560, 40.000],
-  ["M9", 675.760, 40.000],
   ["M9", 49.360, 80.000],
   ["M9", 70.960, 80.000],
   ["M9", 114.160, 80.000],
@@ -241,7 +240,6 @@ sources.VSS = [
   ["M9", 567.760, 80.000],
   ["M9", 589.360, 80.000],
   ["M9", 632.560, 80.000],
-  ["M9", 675.760, 80.000],
   ["M9", 49.360, 120.000],
   ["M9", 70.960, 120.000],
   ["M9", 114.160, 120.000],
@@ -258,7 +256,6 @@ sources.VSS = [
   ["M9", 567.760, 120.000],
   ["M9", 589.360, 120.000],
   ["M9", 632.560, 120.000],
-  ["M9", 675.760, 120.000],
   ["M9", 49.360, 160.000],
   ["M9", 70.960, 160.000],
   ["M9", 114.160, 160.000],
@@ -275,7 +272,6 @@ sources.VSS = [
   ["M9", 567.760, 160.000],
   ["M9", 589.360, 160.000],
   ["M9", 632.560, 160.000],
-  ["M9", 675.760, 160.000],
   ["M9", 49.360, 200.000],
   ["M9", 70.960, 200.000],
   ["M9", 114.160, 200.000],
@@ -292,7 +288,6 @@ sources.VSS = [
   ["M9", 567.760, 200.000],
   ["M9", 589.360, 200.000],
   ["M9", 632.560, 200.000],
-  ["M9", 675.760, 200.000],
   ["M9", 49.360, 240.000],
   ["M9", 70.960, 240.000],
   ["M9", 114.160, 240.000],
@@ -309,5 +304,4 @@ sources.VSS = [
   ["M9", 567.760, 240.000],
   ["M9", 589.360, 240.000],
   ["M9", 632.560, 240.000],
-  ["M9", 675.760, 240.000],
 ]
