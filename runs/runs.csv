@@ -11,3 +11,6 @@ second-pass,tofd_top,final,34966,13003,74374.315,,107501,56,39.77,0.00,-22.02,2,
 hold-eco,tofd_top,eco,34966,13003,74374.315,,107501,56,39.77,0.00,-22.02,2,0,five BUFx2 before three port registers; sign-off slack passes in both modes at every corner
 closure-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,30.70,0.00,9.40,0,0,five engines; chains by clock gate; timing on wires read back; sign-off passes every check
 closure-pass,tofd_top,final,34924,13003,66394.413,,99463,56,-31.90,,-20.90,0,0,balanced to the lanes' real insertion; AXI port registers behind m_axis_tready miss in a window of a few ps
+mux-pins-eco,tofd_top,final,34893,13003,66387.866,,,,4.10,0.00,3.00,0,0,clock mux pins on one leaf and the ECO by slack; sign-off slack +7.8/+4.2 ps; flat func setup -13.4 ps at SS and shift hold -43.7 ps at FF
+signoff-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,35.00,0.00,9.40,0,0,mux pins on one leaf; make signoff on a clean clone: SIGNOFF PASS
+signoff-pass,tofd_top,final,34893,13003,66387.866,,98912,55,7.20,0.00,4.70,0,0,trims of the core and scan clocks; ECO on own branches; hold repair after routing pads only misses; flat timing passes

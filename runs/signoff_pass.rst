@@ -7,7 +7,7 @@ short of both setup and hold, flat timing short in both modes, and CI
 failing on a -0.3 ps setup end in the tracker that signoff/pending did not
 list. This pass found the main cause in the clock muxes, rebuilt both levels
 and ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-5a49646. The same commit built in the working tree gave a byte-identical
+e881dfb. The same commit built in the working tree gave a byte-identical
 top DEF, so the flow and own-check figures below come from that build. The
 top's figures rest on the SRAMs' typical-only views and are estimates.
 
@@ -92,32 +92,84 @@ Figures
    * - Figure
      - Closure pass (a068da5)
      - Mux pins and ECO (44faa37)
-     - This pass (5a49646)
+     - This pass (e881dfb)
    * - Top flow slack, setup at SS / hold at FF
      - -31.9 / -20.9 ps
      - +4.1 / +3.0 ps
-     - +4.6 / +8.5 ps (+4.2 ps hold in shift at FF)
+     - +7.2 / +5.6 ps (+4.7 ps hold in shift at FF)
    * - Top sign-off slack, setup / hold
      - -31.5 / -17.8 ps
      - +7.8 / +4.2 ps (``--only slack,clocks,electrical``)
-     - see Sign-off
-   * - Flat func setup at SS / hold at FF
-     - -44.4 / -4.8 ps
-     - -13.4 / +9.4 ps
-     - +3.6 / see Sign-off
-   * - Flat shift hold, SS / FF
+     - +11.7 / +7.8 ps
+   * - Flat setup / hold, func
+     - -44.4 ps at SS / -4.8 ps at FF
+     - -13.4 ps at SS / +9.4 ps at FF
+     - +7.6 ps at SS / +9.4 ps at FF
+   * - Flat hold in shift, SS / FF
      - -11.5 / -58.7 ps
      - +5.0 / -43.7 ps
-     - see Sign-off
+     - +15.8 / +9.4 ps
+   * - ``core_clk`` flat insertion and skew, SS / FF
+     - 572.6, 108.1 / 353.7, 64.9 ps
+     -
+     - 574.7, 88.3 / 348.8, 54.2 ps
    * - Top hold buffers from the flow's repairs
      - 30,493
      - 30,493
-     - 23,034, and 66 from the ECO
-   * - Top placed cells, taps aside / area at placement
-     - 38,096 / 99,463 um2
+     - 23,034, and 54 from the ECO
+   * - Top placed cells, taps aside
+     - 38,096
      -
-     - see Sign-off / 96,555 um2
+     - 38,015 (349,639 with eight lanes, against 334,000 planned)
+
+The seven-buffer layout of 5a49646 gave flat hold in shift of -27.1 ps at
+SS and -0.6 ps at FF, as described above.
 
 Sign-off
 ========
 
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e881dfb, in a
+folder beside the project's own, so that the lock was compared too::
+
+   SIGNOFF PASS tofd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  slack        42 of 42 items passed, 3393 s
+   ERROR ir           1 of 2 items passed, 3166 s
+           error drop/VSS: power.sources: ['M9', 675.76, 40.0] lies on no wire of VSS
+   SIGNOFF FAIL tofd_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lane: setup +37.7 ps at SS, hold +9.3 ps at FF, 0.74% static IR drop,
+3.49 mW, 30 of 30 mutants caught and 19 of 20 in control logic. The top,
+on the same run: setup +11.7 ps at SS, hold +7.8 ps (shift, FF) and +8.3 ps
+(func, FF), 86.7 mW, 28 of 30 mutants and 19 of 20 in control logic,
+DRC, LVS, routing and the clock checks passing. The VDD drop was 1.56%.
+
+The power sources of the top's configuration had been written for the
+six-engine die, 29 um wider, so six VSS points lay past its last M9 strap.
+``make bump-sources`` on the current DEF dropped them (70aedde), and the
+top's ``signoff run --record`` ran again on the same layouts in the same
+clone:
+
+   PASS  slack        42 of 42 items passed, 2652 s
+   PASS  ir           2 of 2 items passed, 4136 s
+           note: static, with ideal supplies: VDD at the 119 points of power.sources; VSS at the 96 points of power.sources
+   PASS  routing      6 of 6 items passed, 4396 s
+   SIGNOFF PASS tofd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the first run, and the static IR drop is 1.56%
+(10.9 mV), within the top's 2% share. With the lane's pass of the first run
+and every own check passing, both levels pass sign-off on the layouts of
+e881dfb, in two runs rather than one ``make signoff``. runs/signoff.csv holds the figures of the two recorded runs.
+
+The project's own checks (``make -k checks``) on these layouts: the X check,
+the scan shift through the lane's 4 and the top's 34 chains (12,959 shift
+cycles), the 16 Gray buses (4.7 ps spread and 87.1 ps at most at SS), flat
+timing, the SLVT share (5.02% and 2.78%), the floorplan, the M6 bands with
+the trial route, and the read-back of the hand-off views all pass.
+
+Not run in this pass
+====================
+
+* The ppm record (``make ppm-runs``) on these netlists; runs/ppm_runs.rst is
+  from the closure-pass netlists.
+* A second whole ``make signoff`` after 70aedde: only the top's sign-off ran
+  again, on the layouts of e881dfb, which 70aedde does not change.
