@@ -292,7 +292,7 @@ repair_design -case_ports -slew_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -21,9 +21,9 @@ read_spef $results/drt.spef
 report_worst_slack -min > $reports/drt_whs_routed.txt
 global_route -start_incremental
 if {[info exists routed_hold_options]} {
-  repair_timing -hold -hold_margin $hold_margin {*}$routed_hold_options
+  repair_hold {*}$routed_hold_options
 } else {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 detailed_placement
 global_route -end_incremental

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 

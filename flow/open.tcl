@@ -86,3 +86,37 @@ proc save_stage {} {
 proc um {value} {
   ord::microns_to_dbu $value
 }
+
+# Hold repair at the level's margin. Macros matched by macro_hold_uncertainty
+# {pattern value} get that hold uncertainty on their clock pins in every
+# mode while the repair runs; it stands in place of the clocks' own, so the
+# macros' inputs keep value minus that much more margin than the rest.
+proc repair_hold {args} {
+  set pins {}
+  if {[info exists ::macro_hold_uncertainty]} {
+    lassign $::macro_hold_uncertainty pattern value
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ $pattern" *] -filter "is_clock == 1"]
+    if {[llength $pins] == 0} {
+      error "repair_hold: no clock pin on a macro $pattern"
+    }
+  }
+  set modes func
+  if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+    lappend modes shift
+  }
+  if {[llength $pins] > 0} {
+    foreach mode $modes {
+      set_mode $mode
+      set_clock_uncertainty -hold $value $pins
+    }
+    set_mode func
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  if {[llength $pins] > 0} {
+    foreach mode $modes {
+      set_mode $mode
+      unset_clock_uncertainty -hold $pins
+    }
+    set_mode func
+  }
+}

@@ -151,10 +151,15 @@ set scan_tree_offset 3.0
 
 # Timing repair after the tree
 # The SRAMs ask for 50 ps of hold at every corner, and repairs on
-# estimated wires fall short of it after extraction by up to 35 ps, so the
-# top keeps a wider hold margin than the lane.
+# estimated wires fall short of it after extraction by up to 35 ps, so
+# their inputs keep 25 ps of margin: 15 ps more hold uncertainty on their
+# clock pins (25 ps where the constraints give 10) during hold repair. The
+# rest keeps 10 ps. At 25 ps everywhere, nearly every scan hop of the top
+# needed padding: without hold buffers, 11,948 SI pins read under 25 ps of
+# hold slack at FF on placement estimates, and 180 under 10 ps.
 set setup_margin 5
-set hold_margin 25
+set hold_margin 10
+set macro_hold_uncertainty {fakeram_* 25}
 
 # After routing, hold repair pads only the ends under the margin. By
 # default it also pads ends that meet it, which took 7,900 buffers for 164
