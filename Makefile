@@ -214,10 +214,22 @@ doc/tofd_lane.png: $(BUILD)/tofd_lane/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ RESOLUTION=0.3 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_lane)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_lane/logs/doc_picture.log 2>&1
 
+# Hold buffers of a routed level by the pin that each chain ends on, and the
+# ends that each hold margin would pad without them (scripts/hold_buffers.tcl)
+define hold_buffer_rules
+hold-buffers-$(1): $(BUILD)/$(1)/final.odb scripts/hold_buffers.tcl
+	@set -o pipefail; $(call level_env,$(1)) STAGE_IN=$$< CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  FAST_LIBS="$(FAST_LIBS)" MACRO_FAST_LIBS="$(MACRO_FAST_LIBS_$(1))" SHIFT_SDC=constraints/$(1)_shift.sdc \
+	  $$(call pnr_command,$(1)) scripts/hold_buffers.tcl > $(BUILD)/$(1)/reports/hold_buffers.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/reports/hold_buffers.log; exit 1; }
+	@grep "^HOLD" $(BUILD)/$(1)/reports/hold_buffers.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call hold_buffer_rules,$(level))))
+
 # Bumps of the top as sign-off's power sources, on its M9 straps
 bump-sources: $(BUILD)/tofd_top/final.def scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/tofd_top.toml
-.PHONY: bump-sources
+.PHONY: bump-sources hold-buffers-tofd_lane hold-buffers-tofd_top
 
 # Flow checks of a routed level: constraints, macros, supplies, routing and
 # slack, from the lists of its final stage
