@@ -65,7 +65,7 @@ STAGE_HELPERS_final := flow/extract.tcl
 
 rtl_files = $(shell $(PYTHON) scripts/design_files.py $(1))
 
-.PHONY: all lane top lane-views check-floorplan test-check-floorplan test-recovery-arcs check-slack early picture doc-picture ci signoff clean-lane clean-top FORCE
+.PHONY: all lane top lane-views check-floorplan test-check-floorplan check-slack early picture doc-picture ci signoff clean-lane clean-top FORCE
 all: top
 
 lane: $(BUILD)/tofd_lane/final.gds
@@ -155,20 +155,14 @@ $(LANE_VIEWS)/tofd_lane.lef: $(BUILD)/tofd_lane/final.def flow/lane_abstract.py 
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lane_abstract.py --def $< --settings flow/tofd_lane.tcl -o $@
 
-# One session a corner, so that each view has its own corner's delays.
-# The reset pins reach only the clear pins of the reset synchronizers and
-# the lane-ready flag; the session confirms it, and their checks are then
-# written as the recovery checks that they are.
-LANE_RESET_PINS := core_rst_n lane_rst_n ring_rst_n
+# One session a corner, so that each view has its own corner's delays
 define view_rules
-$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl flow/extract.tcl flow/recovery_arcs.py $(call level_constraints,tofd_lane)
+$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl flow/extract.tcl $(call level_constraints,tofd_lane)
 	@mkdir -p $$(@D)
 	@echo "$(1) timing view of tofd_lane"
-	@$(call level_env,tofd_lane) CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@.written VIEW_NAME=tofd_lane_$(1) \
-	  TOFD_TIMING_VIEW=1 CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" RESET_PINS="$(LANE_RESET_PINS)" \
+	@$(call level_env,tofd_lane) CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@ VIEW_NAME=tofd_lane_$(1) \
+	  TOFD_TIMING_VIEW=1 CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  $$(call pnr_command,tofd_lane) flow/timing_view.tcl > $(BUILD)/tofd_lane/logs/view_$(1).log 2>&1 || { tail -n 30 $(BUILD)/tofd_lane/logs/view_$(1).log; exit 1; }
-	@$(PYTHON) flow/recovery_arcs.py $(addprefix --pin ,$(LANE_RESET_PINS)) $$@.written -o $$@ >> $(BUILD)/tofd_lane/logs/view_$(1).log
-	@rm -f $$@.written
 endef
 $(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
 
@@ -181,10 +175,6 @@ check-floorplan: $(BUILD)/tofd_lane/place.def $(BUILD)/tofd_top/place.def
 
 test-check-floorplan:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
-
-# The lane view's reset-pin rewrite, on a hand-written view
-test-recovery-arcs:
-	$(PYTHON) -m pytest -q tests/test_recovery_arcs.py
 
 # Placed timing at the slow corner must be within 5% of the core period
 SLACK_LIMIT_PS := -33.35
@@ -280,7 +270,6 @@ $(eval $(call ci_step,flow-checks-top,$(MAKE) flow-checks-tofd_top))
 $(eval $(call ci_step,equivalence-lane,$(MAKE) equivalence-tofd_lane))
 $(eval $(call ci_step,equivalence-top,$(MAKE) equivalence-tofd_top))
 $(eval $(call ci_step,floorplan-check-test,$(MAKE) test-check-floorplan))
-$(eval $(call ci_step,recovery-arcs-test,$(MAKE) test-recovery-arcs))
 $(eval $(call ci_step,own-checks-test,$(MAKE) test-checks))
 $(eval $(call ci_step,floorplan-check,$(MAKE) check-floorplan))
 $(eval $(call ci_step,placed-slack,$(MAKE) check-slack))
