@@ -282,8 +282,9 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
        several ``m_axis_tdata`` registers unable to meet both checks.
      - serious
      - closed: both mux pins on one leaf, and a timing ECO that pads each
-       early path on its own branch (runs/signoff_pass.rst). The registers
-       keep a few picoseconds of margin, so a change near ``axis_out``
+       early path on its own branch (runs/signoff_pass.rst). With fewer
+       hold pads in front of them they now meet setup by 23.6 ps at SS in
+       flat timing (runs/final_pass.rst); a change near ``axis_out`` still
        needs the ECO again.
    * - The bench never reads ``RESULT_DROPS``, so any mutant of that counter
        survives.

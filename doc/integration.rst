@@ -113,8 +113,8 @@ that each rail's bumps are about 40 um apart:
    * - VSS
      - 40 to 240, every 40
      - 49.36, 70.96, 114.16, 157.36, 200.56, 243.76, 286.96, 330.16, 351.76,
-       394.96, 438.16, 481.36, 524.56, 567.76, 589.36, 632.56, 675.76
-     - 102
+       394.96, 438.16, 481.36, 524.56, 567.76, 589.36, 632.56
+     - 96
 
 ``make bump-sources`` writes these positions from the routed top's M9
 straps into the top's sign-off configuration, which feeds the IR analysis
@@ -136,19 +136,19 @@ lane pin. The drop of the package and bumps is the SoC's and is not included.
      - Run
    * - ``tofd_lane``
      - 1%
-     - 0.65%
-     - 0.75%
-     - *Sign-off record, both levels*
+     - 0.74%
+     - 0.69%
+     - *Final pass: reset-pin checks and the hold margin*
    * - ``tofd_top``
      - 2%
-     - 1.83%, estimate
-     - 1.73%, estimate
-     - *Sign-off record, both levels*
+     - 1.56%, estimate
+     - 1.47%, estimate
+     - *Final pass: reset-pin checks and the hold margin*
 
 The top's worst point is at calibration SRAM 2. The SRAMs count 3 mW
 (256x128) and 2 mW (256x64) each. At the bench workload's activity at TT,
-sign-off reports 88.5 mW for the top, an estimate since it includes the
-SRAMs, and 3.72 mW for the lane alone, in the same run.
+sign-off reports 86.7 mW for the top, an estimate since it includes the
+SRAMs, and 3.49 mW for the lane alone, in the same run.
 
 Clocks
 ======
@@ -178,7 +178,7 @@ Each clock path has one clock mux, which selects ``scan_clk`` while
 ``scan_mode`` is 1. There are no generated clocks.
 
 The insertion delays below are from the flat timing of both routed levels in
-the run *Sign-off pass: clock mux pins and timing ECO*.
+the run *Final pass: reset-pin checks and the hold margin*.
 
 .. list-table::
    :header-rows: 1
@@ -188,23 +188,23 @@ the run *Sign-off pass: clock mux pins and timing ECO*.
      - Skew
      - Limits
    * - ``core_clk``, top pin to every register of both levels
-     - at most 574.7 ps at SS, 348.8 ps at FF
-     - 88.3 ps at SS, 54.2 ps at FF
+     - at most 569.8 ps at SS, 345.3 ps at FF
+     - 86.6 ps at SS, 51.5 ps at FF
      - 650 ps, 120 ps
    * - ``lane_rclk[i]``, lane port to its registers
-     - at most 329.3 ps at SS
-     - 37.0 ps
+     - at most 328.3 ps at SS
+     - 36.0 ps
      - 380 ps, 60 ps
 
 The SoC must match two figures. The AXI and ring budgets below count from
 the top's register nearest the mean ``core_clk`` arrival of the top's own
 registers, about 553 ps after the pin at SS with late derates. A buffer
 behind the core clock mux holds the top's registers at the lanes' mean
-arrival, and flat timing of both levels meets the AXI budgets with 7.6 ps
+arrival, and flat timing of both levels meets the AXI budgets with 23.6 ps
 of setup slack at SS. The SoC's registers on
 the AXI link must therefore be clocked close to that arrival, or the
 difference comes out of the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
-lane i's registers, at most 329.3 ps after the lane port, which is a short
+lane i's registers, at most 328.3 ps after the lane port, which is a short
 wire across the PHY strip from the top's pin. Each PHY's launch must be
 timed against that arrival.
 
@@ -330,7 +330,7 @@ clock while ``scan_en`` is 1. There are 34 chains, all shifted by
 
 An inverting chain delivers the complement of what was shifted in. The
 longest chain takes 12,703 cycles, 127 us at 100 MHz. The lengths are those of
-the run *Sign-off pass: clock mux pins and timing ECO*, whose scan
+the run *Final pass: reset-pin checks and the hold margin*, whose scan
 shift check shifted every chain with its length and polarity. The lane's core
 chains follow the clock gates, so their lengths differ.
 
@@ -425,14 +425,14 @@ with ``tofd_lane.lef lacks res_valid``. The check does not judge layout rules
 or connectivity: the top's GDS is judged by the sign-off DRC and LVS, and the
 lane's abstract and timing views by the top's sign-off, which reads them.
 
-For the views read back on the layouts of commit e881dfb (the run *Sign-off
-pass: clock mux pins and timing ECO*), the check reported:
+For the views read back on the layouts of commit 66ece12 (the run *Final
+pass: reset-pin checks and the hold margin*), the check reported:
 
 .. code-block:: text
 
-   views: tofd_top.v 2253373 instances, tofd_top_logic.v 64247, 523 ports
+   views: tofd_top.v 2268643 instances, tofd_top_logic.v 56869, 523 ports
    views: tofd_top.lef 523 signal pins and VDD, VSS; tofd_top_fast.lib 523 pins, ...
-   views: tofd_top.spef 68432 nets and 64247 instances
+   views: tofd_top.spef 61054 nets and 56869 instances
    views: GDS tofd_top 666.468 x 274.860 um, 8 tofd_lane, 4 fakeram_256x128, 4 fakeram_256x64
    views: tofd_top views read back
 
@@ -481,19 +481,28 @@ items, and matter at the boundary:
    * - A lane reset while a register read crosses into that lane's domain
      - not tested
      - open
-   * - The lanes' reset pins have no timing check in the lane's view in the
-       shift mode
-     - The timer lists the 24 pins as unconstrained in that mode. In the
-       functional mode the view's recovery checks time the top's bound to
-       them.
-     - open
+   * - The lane's timing view is written in the functional mode
+     - In the shift mode the top's timing, in the flow and in sign-off's top
+       run, has no arc across the lanes' pins: paths into and out of the
+       lanes, and the raw resets' bound up to the lanes' synchronizers, are
+       timed there only by flat timing of both levels. A view per mode can't
+       be linked per timing scene, and a view joining both modes leaves each
+       mode's checks unclocked in the other (runs/final_pass.rst).
+     - open; flat timing passes in the shift mode
+   * - The view's recovery checks on the lanes' reset pins count from the
+       lane's clock pin
+     - The lane's own clock insertion (about 250 ps at SS) stands in them, so
+       the top's bound on its raw resets reads that much looser at the pins
+       than over the whole path. Flat timing times the whole path to the
+       synchronizers.
+     - open; flat timing passes
 
 What was not checked
 ====================
 
-* The design is not signed off as a whole. Both levels passed ``signoff
-  run`` (*Sign-off record, both levels*), but the project's own flat timing
-  misses as listed above.
+* The lanes' reset pins stand in the list of unconstrained endpoints of the
+  top's flow, and in the shift mode the top's timing has no arc across the
+  lanes' pins (both above); flat timing covers them.
 * The SRAMs have typical-only views, so every timing, power and IR figure of
   the top that includes them is an estimate.
 * The drop in the package and bumps, crosstalk from the SoC's wires in the
@@ -507,5 +516,5 @@ What was not checked
 * The routing check of the top reported router markers over the tracker
   during its passes and passed in the end. We have not looked into how it
   settles them.
-* Every figure above comes from the build with six histogram engines a
+* Every figure above comes from the build with five histogram engines a
   lane. A build with another count changes them.

@@ -14,3 +14,6 @@ closure-pass,tofd_top,final,34924,13003,66394.413,,99463,56,-31.90,,-20.90,0,0,b
 mux-pins-eco,tofd_top,final,34893,13003,66387.866,,,,4.10,0.00,3.00,0,0,clock mux pins on one leaf and the ECO by slack; sign-off slack +7.8/+4.2 ps; flat func setup -13.4 ps at SS and shift hold -43.7 ps at FF
 signoff-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,35.00,0.00,9.40,0,0,mux pins on one leaf; make signoff on a clean clone: SIGNOFF PASS
 signoff-pass,tofd_top,final,34893,13003,66387.866,,98912,55,7.20,0.00,4.70,0,0,trims of the core and scan clocks; ECO on own branches; hold repair after routing pads only misses; flat timing passes
+recovery-arcs,tofd_top,final,34893,13003,66387.866,,98238,55,19.17,0.00,10.54,0,0,reset pins as recovery checks with the hold margin of 20d577d; sign-off FAIL on constrained: lane_rst_n untimed in shift; taken back
+final-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,unchanged; make signoff on a clean clone of 66ece12: SIGNOFF PASS
+final-pass,tofd_top,final,34893,13003,66387.866,,98238,55,19.17,0.00,10.54,0,0,hold margin 10 ps with 25 ps on the SRAM inputs; 16013 hold buffers; make signoff on a clean clone of 66ece12: SIGNOFF PASS
