@@ -13,7 +13,9 @@ are 24 words late in ``ppm_minus`` and ``ppm_plus``, and every odd lane in
 lets them rejoin.
 
 The netlists are those of the run *Closure pass: five engines, balanced
-tree, SPEF read*, with ``HIST_ENGINES`` = 5. The generated tables below come
+tree, SPEF read*, with ``HIST_ENGINES`` = 5. The runs were made again on the
+netlists of commits 0aec5df and 20d577d (*Final pass: reset-pin checks and
+the hold margin*), and ``make ppm-runs`` wrote the same tables both times. The generated tables below come
 from them. The hand-written table of the failing run comes from the earlier
 six-engine netlists of the run *Second pass: sign-off of both levels, hold
 ECO, freeze*, on which the same three errors appeared. They ran in four states from an unknown
