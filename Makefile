@@ -65,7 +65,7 @@ STAGE_HELPERS_final := flow/extract.tcl
 
 rtl_files = $(shell $(PYTHON) scripts/design_files.py $(1))
 
-.PHONY: all lane top lane-views check-floorplan test-check-floorplan check-slack early picture doc-picture ci signoff clean-lane clean-top FORCE
+.PHONY: all lane top lane-views check-floorplan test-check-floorplan test-recovery-arcs check-slack early picture doc-picture ci signoff clean-lane clean-top FORCE
 all: top
 
 lane: $(BUILD)/tofd_lane/final.gds
@@ -155,16 +155,31 @@ $(LANE_VIEWS)/tofd_lane.lef: $(BUILD)/tofd_lane/final.def flow/lane_abstract.py 
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lane_abstract.py --def $< --settings flow/tofd_lane.tcl -o $@
 
-# One session a corner, so that each view has its own corner's delays
+# One session a corner and a mode, so that each view has its own corner's
+# delays. The reset pins reach only the clear pins of the reset
+# synchronizers and the lane-ready flag; each session confirms it. The
+# functional session gives their checks against the functional clocks, the
+# shift session those against scan_clk, on which the synchronizers run in
+# that mode; the shift checks are joined into the one view that both modes
+# at the top read, and all are written as the recovery checks that they are.
+LANE_RESET_PINS := core_rst_n lane_rst_n ring_rst_n
+LANE_VIEW_PARTS := $(BUILD)/tofd_lane/view_parts
 define view_rules
-$(LANE_VIEWS)/tofd_lane_$(1).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl flow/extract.tcl $(call level_constraints,tofd_lane)
+$(LANE_VIEW_PARTS)/tofd_lane_$(1)_$(3).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl flow/extract.tcl $(call level_constraints,tofd_lane)
 	@mkdir -p $$(@D)
-	@echo "$(1) timing view of tofd_lane"
-	@$(call level_env,tofd_lane) CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@ VIEW_NAME=tofd_lane_$(1) \
-	  TOFD_TIMING_VIEW=1 CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  $$(call pnr_command,tofd_lane) flow/timing_view.tcl > $(BUILD)/tofd_lane/logs/view_$(1).log 2>&1 || { tail -n 30 $(BUILD)/tofd_lane/logs/view_$(1).log; exit 1; }
+	@echo "$(1) timing view of tofd_lane, $(3) mode"
+	@$(call level_env,tofd_lane) SDC=constraints/tofd_lane_$(3).sdc CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@ \
+	  VIEW_NAME=tofd_lane_$(1)_$(3) LIBRARY_NAME=tofd_lane_$(1)$(if $(filter shift,$(3)),_shift) TOFD_TIMING_VIEW=1 CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" RESET_PINS="$(LANE_RESET_PINS)" \
+	  $$(call pnr_command,tofd_lane) flow/timing_view.tcl > $(BUILD)/tofd_lane/logs/view_$(1)_$(3).log 2>&1 || { tail -n 30 $(BUILD)/tofd_lane/logs/view_$(1)_$(3).log; exit 1; }
 endef
-$(foreach view,$(VIEW_CORNERS),$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
+define view_join_rules
+$(LANE_VIEWS)/tofd_lane_$(1).lib: $(LANE_VIEW_PARTS)/tofd_lane_$(1)_func.lib $(LANE_VIEW_PARTS)/tofd_lane_$(1)_shift.lib flow/recovery_arcs.py
+	@mkdir -p $$(@D)
+	@$(PYTHON) flow/recovery_arcs.py $(addprefix --pin ,$(LANE_RESET_PINS)) --join $$(word 2,$$^) --join-clock scan_clk $$< -o $$@ \
+	  > $(BUILD)/tofd_lane/logs/view_$(1)_join.log 2>&1 || { cat $(BUILD)/tofd_lane/logs/view_$(1)_join.log; exit 1; }
+endef
+$(foreach view,$(VIEW_CORNERS),$(foreach mode,func shift,$(eval $(call view_rules,$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))),$(mode)))))
+$(foreach view,$(VIEW_CORNERS),$(eval $(call view_join_rules,$(word 1,$(subst :, ,$(view))))))
 
 # Checks and pictures
 check-floorplan: $(BUILD)/tofd_lane/place.def $(BUILD)/tofd_top/place.def
@@ -175,6 +190,10 @@ check-floorplan: $(BUILD)/tofd_lane/place.def $(BUILD)/tofd_top/place.def
 
 test-check-floorplan:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+# The lane view's reset-pin rewrite and join, on hand-written views
+test-recovery-arcs:
+	$(PYTHON) -m pytest -q tests/test_recovery_arcs.py
 
 # Placed timing at the slow corner must be within 5% of the core period
 SLACK_LIMIT_PS := -33.35
@@ -270,6 +289,7 @@ $(eval $(call ci_step,flow-checks-top,$(MAKE) flow-checks-tofd_top))
 $(eval $(call ci_step,equivalence-lane,$(MAKE) equivalence-tofd_lane))
 $(eval $(call ci_step,equivalence-top,$(MAKE) equivalence-tofd_top))
 $(eval $(call ci_step,floorplan-check-test,$(MAKE) test-check-floorplan))
+$(eval $(call ci_step,recovery-arcs-test,$(MAKE) test-recovery-arcs))
 $(eval $(call ci_step,own-checks-test,$(MAKE) test-checks))
 $(eval $(call ci_step,floorplan-check,$(MAKE) check-floorplan))
 $(eval $(call ci_step,placed-slack,$(MAKE) check-slack))

@@ -38,7 +38,15 @@ set_output_delay {*}$test -min 0 $data_outputs
 # Asynchronous inputs
 # As in the functional mode: the raw resets reach only the reset
 # synchronizers and the lane-ready flag, and lane_id is tied at the top.
-set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
+# In this mode those registers run on scan_clk. The timing view clocks the
+# reset pins by it, so that the view carries their recovery checks against
+# scan_clk, which are joined to the functional view's (flow/recovery_arcs.py).
+if {[info exists ::env(TOFD_TIMING_VIEW)]} {
+  set_input_delay 0 -clock scan_clk [get_ports {core_rst_n lane_rst_n ring_rst_n}]
+  set_max_delay 667 -ignore_clock_latency -from [get_ports {lane_id[*]}]
+} else {
+  set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
+}
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n ring_rst_n lane_id[*]}]
 
 source constraints/tofd_lane_shift_crossings.sdc
