@@ -282,10 +282,12 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
        several ``m_axis_tdata`` registers unable to meet both checks.
      - serious
      - closed: both mux pins on one leaf, and a timing ECO that pads each
-       early path on its own branch (runs/signoff_pass.rst). With fewer
-       hold pads in front of them they now meet setup by 23.6 ps at SS in
-       flat timing (runs/final_pass.rst); a change near ``axis_out`` still
-       needs the ECO again.
+       early path on its own branch (runs/signoff_pass.rst). They meet
+       setup by 8.9 ps at SS in flat timing and by 6.7 ps at sign-off on the
+       layouts of fbd7081 (runs/reset_views_pass.rst). The margin moves
+       between about 7 and 27 ps from one layout to the next with no change
+       to their logic or constraints, so it stays a weakness; a change near
+       ``axis_out`` still needs the ECO again.
    * - The bench never reads ``RESULT_DROPS``, so any mutant of that counter
        survives.
      - minor

@@ -138,16 +138,16 @@ lane pin. The drop of the package and bumps is the SoC's and is not included.
      - 1%
      - 0.74%
      - 0.69%
-     - *Final pass: reset-pin checks and the hold margin*
+     - *Reset views pass: recovery checks in both modes*
    * - ``tofd_top``
      - 2%
      - 1.56%, estimate
-     - 1.47%, estimate
-     - *Final pass: reset-pin checks and the hold margin*
+     - 1.48%, estimate
+     - *Reset views pass: recovery checks in both modes*
 
 The top's worst point is at calibration SRAM 2. The SRAMs count 3 mW
 (256x128) and 2 mW (256x64) each. At the bench workload's activity at TT,
-sign-off reports 86.7 mW for the top, an estimate since it includes the
+sign-off reports 86.8 mW for the top, an estimate since it includes the
 SRAMs, and 3.49 mW for the lane alone, in the same run.
 
 Clocks
@@ -178,7 +178,7 @@ Each clock path has one clock mux, which selects ``scan_clk`` while
 ``scan_mode`` is 1. There are no generated clocks.
 
 The insertion delays below are from the flat timing of both routed levels in
-the run *Final pass: reset-pin checks and the hold margin*.
+the run *Reset views pass: recovery checks in both modes*.
 
 .. list-table::
    :header-rows: 1
@@ -188,23 +188,25 @@ the run *Final pass: reset-pin checks and the hold margin*.
      - Skew
      - Limits
    * - ``core_clk``, top pin to every register of both levels
-     - at most 569.8 ps at SS, 345.3 ps at FF
-     - 86.6 ps at SS, 51.5 ps at FF
+     - at most 574.8 ps at SS, 345.7 ps at FF
+     - 96.8 ps at SS, 49.9 ps at FF
      - 650 ps, 120 ps
    * - ``lane_rclk[i]``, lane port to its registers
-     - at most 328.3 ps at SS
-     - 36.0 ps
+     - at most 328.4 ps at SS
+     - 36.1 ps
      - 380 ps, 60 ps
 
 The SoC must match two figures. The AXI and ring budgets below count from
 the top's register nearest the mean ``core_clk`` arrival of the top's own
-registers, about 553 ps after the pin at SS with late derates. A buffer
-behind the core clock mux holds the top's registers at the lanes' mean
-arrival, and flat timing of both levels meets the AXI budgets with 23.6 ps
-of setup slack at SS. The SoC's registers on
+registers, about 553 ps after the pin at SS with late derates on the
+layouts of 66ece12 (on those of fbd7081, ``core_clk`` reaches the registers of both
+levels between 478.0 and 574.8 ps). A buffer behind the core clock mux holds the top's
+registers at the lanes' mean arrival, and flat timing of both levels meets
+the AXI budgets with 8.9 ps of setup slack at SS (run *Reset views pass:
+recovery checks in both modes*). The SoC's registers on
 the AXI link must therefore be clocked close to that arrival, or the
 difference comes out of the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
-lane i's registers, at most 328.3 ps after the lane port, which is a short
+lane i's registers, at most 328.4 ps after the lane port, which is a short
 wire across the PHY strip from the top's pin. Each PHY's launch must be
 timed against that arrival.
 
@@ -295,7 +297,11 @@ Every input is driven through a ``BUFx4_ASAP7_75t_R`` and every output loads
 In ``func`` the scan outputs carry the last flop of each chain and the SoC
 ignores them. ``func`` holds ``scan_mode`` and ``scan_en`` at 0, ``shift``
 holds both at 1. The resets are not timed against a clock. The top bounds the
-wire from each reset pin to the lanes' reset pins.
+wire from each reset pin to the lanes' reset pins. The lane's timing view
+carries a recovery check on each of its reset pins against the clock of
+each synchronizer that the pin clears: ``core_clk``, ``lane_rclk`` or
+``ring_clk`` in ``func``, and ``scan_clk`` in ``shift``, so that the top's
+bound ends on a timed check in both modes.
 
 Scan
 ====
@@ -330,7 +336,7 @@ clock while ``scan_en`` is 1. There are 34 chains, all shifted by
 
 An inverting chain delivers the complement of what was shifted in. The
 longest chain takes 12,703 cycles, 127 us at 100 MHz. The lengths are those of
-the run *Final pass: reset-pin checks and the hold margin*, whose scan
+the run *Reset views pass: recovery checks in both modes*, whose scan
 shift check shifted every chain with its length and polarity. The lane's core
 chains follow the clock gates, so their lengths differ.
 
@@ -373,7 +379,11 @@ when the checkout had uncommitted changes.
        (SS, TT and FF), because a session with several corners gives the fast
        view the slow corner's delays. Inputs carry no driving cell in these
        sessions, so that the SoC's own drivers count once. The top's views
-       are timed with the lane's view of the same corner.
+       are timed with the lane's view of the same corner. The lane's view
+       is written in the functional mode, and a second session a corner in
+       the shift mode gives the reset pins' checks against ``scan_clk``,
+       which ``flow/recovery_arcs.py`` joins into it; every check on the
+       three reset pins is written as a recovery check (Port timing).
    * - Netlist
      - ``LEVEL.v``, ``LEVEL_logic.v``
      - Written from the routed database. ``LEVEL.v`` holds every cell.
@@ -425,14 +435,14 @@ with ``tofd_lane.lef lacks res_valid``. The check does not judge layout rules
 or connectivity: the top's GDS is judged by the sign-off DRC and LVS, and the
 lane's abstract and timing views by the top's sign-off, which reads them.
 
-For the views read back on the layouts of commit 66ece12 (the run *Final
-pass: reset-pin checks and the hold margin*), the check reported:
+For the views read back on the layouts of commit fbd7081 (the run *Reset
+views pass: recovery checks in both modes*), the check reported:
 
 .. code-block:: text
 
-   views: tofd_top.v 2268643 instances, tofd_top_logic.v 56869, 523 ports
+   views: tofd_top.v 2266685 instances, tofd_top_logic.v 56942, 523 ports
    views: tofd_top.lef 523 signal pins and VDD, VSS; tofd_top_fast.lib 523 pins, ...
-   views: tofd_top.spef 61054 nets and 56869 instances
+   views: tofd_top.spef 61127 nets and 56942 instances
    views: GDS tofd_top 666.468 x 274.860 um, 8 tofd_lane, 4 fakeram_256x128, 4 fakeram_256x64
    views: tofd_top views read back
 
@@ -483,11 +493,12 @@ items, and matter at the boundary:
      - open
    * - The lane's timing view is written in the functional mode
      - In the shift mode the top's timing, in the flow and in sign-off's top
-       run, has no arc across the lanes' pins: paths into and out of the
-       lanes, and the raw resets' bound up to the lanes' synchronizers, are
-       timed there only by flat timing of both levels. A view per mode can't
-       be linked per timing scene, and a view joining both modes leaves each
-       mode's checks unclocked in the other (runs/final_pass.rst).
+       run, has no arc across the lanes' data and scan pins: paths into and
+       out of the lanes are timed there only by flat timing of both levels.
+       Only the reset pins' checks against ``scan_clk`` are joined from a
+       shift-mode session. A view per mode can't be linked per timing scene,
+       and a view joining all of both modes' arcs leaves each mode's checks
+       unclocked in the other (runs/final_pass.rst).
      - open; flat timing passes in the shift mode
    * - The view's recovery checks on the lanes' reset pins count from the
        lane's clock pin
@@ -500,9 +511,8 @@ items, and matter at the boundary:
 What was not checked
 ====================
 
-* The lanes' reset pins stand in the list of unconstrained endpoints of the
-  top's flow, and in the shift mode the top's timing has no arc across the
-  lanes' pins (both above); flat timing covers them.
+* In the shift mode the top's timing has no arc across the lanes' data and
+  scan pins (above); flat timing covers them.
 * The SRAMs have typical-only views, so every timing, power and IR figure of
   the top that includes them is an estimate.
 * The drop in the package and bumps, crosstalk from the SoC's wires in the

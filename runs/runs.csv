@@ -17,3 +17,5 @@ signoff-pass,tofd_top,final,34893,13003,66387.866,,98912,55,7.20,0.00,4.70,0,0,t
 recovery-arcs,tofd_top,final,34893,13003,66387.866,,98238,55,19.17,0.00,10.54,0,0,reset pins as recovery checks with the hold margin of 20d577d; sign-off FAIL on constrained: lane_rst_n untimed in shift; taken back
 final-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,unchanged; make signoff on a clean clone of 66ece12: SIGNOFF PASS
 final-pass,tofd_top,final,34893,13003,66387.866,,98238,55,19.17,0.00,10.54,0,0,hold margin 10 ps with 25 ps on the SRAM inputs; 16013 hold buffers; make signoff on a clean clone of 66ece12: SIGNOFF PASS
+reset-views,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,reset pins' recovery checks joined from a shift session; DEF unchanged; make signoff on a clean clone of fbd7081: SIGNOFF PASS
+reset-views,tofd_top,final,34893,13003,66387.866,,98291,55,5.63,0.00,5.05,0,0,lanes' scan_clk arcs move timing-driven placement; 15953 hold buffers; flow unconstrained list empty in both modes; make signoff on a clean clone of fbd7081: SIGNOFF PASS

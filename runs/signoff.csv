@@ -20,16 +20,16 @@ tofd_top,bench_hist_free_cycles,13
 tofd_top,bench_lane_accept_pct,100
 tofd_top,bench_traffic_from_ns,508
 tofd_top,bench_traffic_to_ns,4964
-tofd_top,cell_area_um2,8857.19
+tofd_top,cell_area_um2,8910.17
 tofd_top,core_area_um2,179138
 tofd_top,die_area_um2,183185
-tofd_top,excepted_endpoints,222
+tofd_top,excepted_endpoints,270
 tofd_top,exceptions,21
-tofd_top,hold_slack_ns,0.010561
+tofd_top,hold_slack_ns,0.004937
 tofd_top,max_delays_ns,10.667
 tofd_top,period_ns,0.667
-tofd_top,power_mw,86.6611
-tofd_top,setup_slack_ns,0.026755
+tofd_top,power_mw,86.8279
+tofd_top,setup_slack_ns,0.006734
 tofd_top,synth_cells,34877
-tofd_top,timed_endpoints,53863
-tofd_top,wire_length_um,453576
+tofd_top,timed_endpoints,53887
+tofd_top,wire_length_um,458963
