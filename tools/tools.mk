@@ -10,6 +10,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_EFFORT ?= medium
 SYNTH_COMMAND = $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+# The synthesis log's summary of cells, area and the estimated clock
+SYNTH_SUMMARY := grep -h "FLOW-040"
 
 PNR := laypnr
 pnr_command = $(PNR) -exit -no_init -no_splash -threads $(THREADS_$(1))
