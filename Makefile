@@ -56,7 +56,7 @@ BLACKBOXES_tofd_top := tofd_lane
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 COMMON_CONSTRAINTS := constraints/boundary.sdc constraints/derates.sdc constraints/ring_crossings.sdc
 level_constraints = $(COMMON_CONSTRAINTS) $(wildcard constraints/$(1)_*.sdc)
-FLOW_COMMON := flow/open.tcl
+FLOW_COMMON := flow/open.tcl $(wildcard $(HOOKS_DIR)/options.tcl)
 STAGE_HELPERS_floorplan := flow/scan_swap.tcl
 STAGE_HELPERS_gplace := flow/scan_stitch.tcl
 STAGE_HELPERS_drt := flow/extract.tcl
@@ -89,7 +89,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sig
 	  SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	  RTL_FILES="$$(call rtl_files,$(1))" SYNTH_SDC=constraints/$(1)_func.sdc \
 	  $$(SYNTH_COMMAND) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/logs/synth.log || true
 
 $(BUILD)/$(1)/stamps/synth.sig: $$(call rtl_files,$(1)) $(call level_constraints,$(1)) $(SYNTH_SCRIPT) $(MACRO_LIBS_$(1)) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(SYNTH_VERSION)" --text "$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS_$(1))"
@@ -165,7 +165,7 @@ $(LANE_VIEWS)/tofd_lane.lef: $(BUILD)/tofd_lane/final.def flow/lane_abstract.py 
 LANE_RESET_PINS := core_rst_n lane_rst_n ring_rst_n
 LANE_VIEW_PARTS := $(BUILD)/tofd_lane/view_parts
 define view_rules
-$(LANE_VIEW_PARTS)/tofd_lane_$(1)_$(3).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl flow/open.tcl flow/extract.tcl $(call level_constraints,tofd_lane)
+$(LANE_VIEW_PARTS)/tofd_lane_$(1)_$(3).lib: $(BUILD)/tofd_lane/final.odb flow/timing_view.tcl $(FLOW_COMMON) flow/extract.tcl $(call level_constraints,tofd_lane)
 	@mkdir -p $$(@D)
 	@echo "$(1) timing view of tofd_lane, $(3) mode"
 	@$(call level_env,tofd_lane) SDC=constraints/tofd_lane_$(3).sdc CORNER_LIBS="$(call corner_libs,$(2))" STAGE_IN=$$< VIEW=$$@ \

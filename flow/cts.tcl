@@ -88,8 +88,8 @@ foreach iterms $shared_clock_pins {
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] \
-  -max_skew $clock_max_skew \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}[tool_options clock_tree_synthesis]
 
 # Leaf net of a register next to a point, on the tree that grew from the
 # SRAM's own clock net. The way back from the leaf to that net passes
@@ -288,7 +288,7 @@ set_propagated_clock [all_clocks]
 
 # Repair at both corners
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 10
+repair_design -slew_margin 10 {*}[tool_options repair_design]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
@@ -300,7 +300,7 @@ check_placement -verbose
 # Reports
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
-report_clock_skew -clock core_clk -digits 1 > $reports/cts_skew_core.txt
+report_clock_skew -clocks core_clk -digits 1 > $reports/cts_skew_core.txt
 report_worst_slack -max > $reports/cts_wns.txt
 report_worst_slack -min > $reports/cts_whs.txt
 report_tns > $reports/cts_tns.txt

@@ -20,11 +20,7 @@ read_constraints
 read_spef $results/drt.spef
 report_worst_slack -min > $reports/drt_whs_routed.txt
 global_route -start_incremental
-if {[info exists routed_hold_options]} {
-  repair_hold {*}$routed_hold_options
-} else {
-  repair_hold
-}
+repair_hold {*}[tool_options routed_hold]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/drt_violations.rpt \

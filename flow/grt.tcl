@@ -14,7 +14,7 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 # Repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports -slew_margin 10
+repair_design -slew_margin 10 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

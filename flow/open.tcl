@@ -79,6 +79,17 @@ proc run_hook {name} {
   }
 }
 
+# Options that a command takes only in the place-and-route tool at hand.
+# The tool's hook file options.tcl sets tool_options(NAME) for the calls
+# that name NAME; without it the calls take OpenROAD's options alone.
+proc tool_options {name} {
+  if {[info exists ::tool_options($name)]} {
+    return $::tool_options($name)
+  }
+  return {}
+}
+run_hook options
+
 proc save_stage {} {
   write_db $::env(STAGE_OUT)
 }

@@ -30,7 +30,7 @@ foreach bterm [$block getBTerms] {
 }
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 detailed_placement

@@ -161,10 +161,11 @@ set setup_margin 5
 set hold_margin 10
 set macro_hold_uncertainty {fakeram_* 25}
 
-# After routing, hold repair pads only the ends under the margin. By
-# default it also pads ends that meet it, which took 7,900 buffers for 164
-# ends on the routed top. The timing ECO mends what is left.
-set routed_hold_options {-hold_missed_only}
+# After routing, hold repair pads only the ends under the margin, where the
+# tool offers that (tool_options routed_hold). By default it also pads ends
+# that meet it, which took 7,900 buffers for 164 ends on the routed top.
+# The timing ECO mends what is left.
+set routed_hold_missed_only 1
 
 # Timing ECO after routing
 # The hold repair pads shared stretches of logic, and a path through such a

@@ -45,7 +45,7 @@ $(VIEWS)/tofd_top/tofd_top.lef: $(BUILD)/tofd_top/final.def flow/top_abstract.py
 # Timing views of the top, one session a corner, each with the lane's view
 # of the same corner. The SRAMs have a typical view only.
 define top_view_rules
-$(VIEWS)/tofd_top/tofd_top_$(1).lib: $(BUILD)/tofd_top/final.odb $(LANE_VIEWS)/tofd_lane_$(1).lib flow/timing_view.tcl flow/open.tcl flow/extract.tcl $(call level_constraints,tofd_top)
+$(VIEWS)/tofd_top/tofd_top_$(1).lib: $(BUILD)/tofd_top/final.odb $(LANE_VIEWS)/tofd_lane_$(1).lib flow/timing_view.tcl $(FLOW_COMMON) flow/extract.tcl $(call level_constraints,tofd_top)
 	@mkdir -p $$(@D) $(VIEWS)/logs
 	@echo "$(1) timing view of tofd_top"
 	@$(call level_env,tofd_top) CORNER_LIBS="$(call corner_libs,$(2))" \
@@ -70,7 +70,7 @@ $(call VIEW_SESSION_FILES,$(1)) &: $(VIEWS)/$(1)/stamps/views.sig
 	  $$(call pnr_command,views) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/logs/$(1).log; exit 1; }
 
-$(VIEWS)/$(1)/stamps/views.sig: $(BUILD)/$(1)/final.odb flow/views.tcl flow/open.tcl flow/$(1).tcl $(call level_constraints,$(1)) \
+$(VIEWS)/$(1)/stamps/views.sig: $(BUILD)/$(1)/final.odb flow/views.tcl $(FLOW_COMMON) flow/$(1).tcl $(call level_constraints,$(1)) \
   $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_FAST_LIBS_$(1)) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ $$(filter-out FORCE,$$^) --text "$(PNR_VERSION)" --text "$(DONT_USE_CELLS)"
 endef

@@ -34,6 +34,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/$design.spef
 
 # Constraints of each mode, as the timer holds them
-write_sdc -mode func -digits 4 $views/${design}_func.sdc
-write_sdc -mode shift -digits 4 $views/${design}_shift.sdc
+foreach mode {func shift} {
+  set_mode $mode
+  write_sdc -digits 4 $views/${design}_$mode.sdc
+}
+set_mode func
 

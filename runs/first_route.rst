@@ -83,7 +83,7 @@ nearest register leaf to their clock pins, and the read paths missed setup
 by 515 ps. The clock tree stage now accepts only a leaf that grew from the
 SRAM's own clock net through buffers and inverters.
 
-Detailed route stopped (DRT-0073) on 2,106 block pins that had no access
+Detailed route stopped on 2,106 block pins that had no access
 point. The lanes stood at the plan's x positions and the SRAMs on the row
 grid, so their M3, M5 and M4 pins fell between the top's tracks. Lanes now
 start on a 0.432 um grid (the M3 and M5 pitches and the site) and SRAMs on

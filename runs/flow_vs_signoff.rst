@@ -16,10 +16,8 @@ Flow timing without wires
 
 ``final.tcl`` extracts the routed layout and writes the SPEF, but never
 reads it back. The place-and-route tool hands an extraction to its timer
-only through ``read_spef``, and says so in every final log::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and
-   read_spef bring them this extraction; -for_timing brings it at once.
+only through ``read_spef``, and says so in every final log (the line is
+in tools/README.rst, Log excerpts).
 
 So the final reports timed every net as pin loads alone. The same holds for
 the hold repair in ``drt.tcl`` and the reports of ``eco.tcl``. The lane's
@@ -47,10 +45,9 @@ Shift mode without a scene
 ==========================
 
 ``open.tcl`` read the shift SDC before it defined the shift scenes. The
-mode was then not timed while the SDC asked for its reference register::
-
-   [WARNING STA-3373] mode shift has no scene and is not timed;
-   define_scene -mode shift gives it one.
+mode was then not timed while the SDC asked for its reference register;
+the timer warned that the mode had no scene (tools/README.rst, Log
+excerpts).
 
 So every shift-mode port budget counted from the ideal clock edge. The
 clock tree stage and the final reports read the constraints again and
@@ -181,7 +178,7 @@ resized later):
 
 Both detailed-route repairs ran on the wire-less timing described above.
 In the lane they found no miss, and the router padded 3,418 narrow
-endpoints for coupling and variation (RSZ-9495).
+endpoints for coupling and variation.
 
 Scan chain order
 ================

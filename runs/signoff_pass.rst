@@ -64,9 +64,9 @@ top's registers then came after the mean arrival that its budget counts
 from. Five leave margin at both corners by that measurement.
 
 Hold buffers. Hold repair after routing padded ends that already met its
-margin too: 7,935 buffers for 164 ends on the routed top. With
-``-hold_missed_only`` there it adds a few hundred, and the ECO mends the
-rest. The top's hold buffers fell from 30,493 to 23,034. Most of the rest
+margin too: 7,935 buffers for 164 ends on the routed top. Padding only
+the ends under the margin there (an option of the place-and-route tool,
+tools/README.rst) adds a few hundred, and the ECO mends the rest. The top's hold buffers fell from 30,493 to 23,034. Most of the rest
 come from the repairs on estimated wires at the 25 ps margin that the
 SRAMs' inputs need. A trial with a 10 ps margin gave 21,195 but left an AXI
 end at -4.9 ps with the earlier ECO, and was not taken.
