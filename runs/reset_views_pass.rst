@@ -187,3 +187,38 @@ the sign-off run, passed 15 of 15 steps in about 22 minutes.
 
 The ppm runs were not run again on this layout; ``ppm_minus`` on the
 netlists stays a listed miss (runs/ppm_runs.rst).
+
+Tool options out of the layout scripts
+======================================
+
+After this run, commit 72b92c0 moved the options that only the
+place-and-route tool takes out of the layout scripts: the stage scripts now
+take them from ``tool_options`` (flow/open.tcl), which the tool's hook
+fills (tools/README.rst). ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of 72b92c0 rebuilt both levels from nothing. The lane's final DEF and
+the top's final DEF, SPEF and netlist came out byte-identical to those of
+fbd7081 above (the GDS files differ in their time stamps), and the run gave
+the same verdicts and figures::
+
+   SIGNOFF PASS tofd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tofd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv came out unchanged. ``.ci/run`` on a clean clone of 72b92c0
+with an empty home folder passed 15 of 15 steps in 33 minutes, beside two
+sign-off runs.
+
+Release runs
+============
+
+``signoff run --release`` applies the release bars, under which the
+figures must also match runs/signoff.csv. On the layouts of fbd7081, in the
+clone of that commit, the lane gave SIGNOFF PASS (28 checks, ``record``
+included). The top passed every check but ``record``: that clone still held
+the figures of 66ece12 in runs/signoff.csv (setup slack 0.026755 ns and 222
+excepted endpoints against 0.006734 ns and 270; the 48 more are as many as
+the lanes' 24 reset pins in two modes)::
+
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 270, recorded as 222 (within 0.02)
+           fail setup_slack_ns: 0.006734, recorded as 0.026755 (within 0.0133)
+   SIGNOFF FAIL tofd_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
