@@ -222,3 +222,11 @@ the lanes' 24 reset pins in two modes)::
            fail excepted_endpoints: 270, recorded as 222 (within 0.02)
            fail setup_slack_ns: 0.006734, recorded as 0.026755 (within 0.0133)
    SIGNOFF FAIL tofd_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+On the layouts of 72b92c0, in its clean clone, whose runs/signoff.csv holds
+this run's figures, both release runs passed, each with its own output
+folder beside the ``make signoff`` run's::
+
+   SIGNOFF PASS tofd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tofd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

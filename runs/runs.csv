@@ -19,3 +19,5 @@ final-pass,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,unch
 final-pass,tofd_top,final,34893,13003,66387.866,,98238,55,19.17,0.00,10.54,0,0,hold margin 10 ps with 25 ps on the SRAM inputs; 16013 hold buffers; make signoff on a clean clone of 66ece12: SIGNOFF PASS
 reset-views,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,reset pins' recovery checks joined from a shift session; DEF unchanged; make signoff on a clean clone of fbd7081: SIGNOFF PASS
 reset-views,tofd_top,final,34893,13003,66387.866,,98291,55,5.63,0.00,5.05,0,0,lanes' scan_clk arcs move timing-driven placement; 15953 hold buffers; flow unconstrained list empty in both modes; make signoff on a clean clone of fbd7081: SIGNOFF PASS
+tool-options,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,tool-only options through a hook; final DEF byte-identical to fbd7081; make signoff on a clean clone of 72b92c0: SIGNOFF PASS; --release: SIGNOFF PASS
+tool-options,tofd_top,final,34893,13003,66387.866,,98291,55,5.63,0.00,5.05,0,0,tool-only options through a hook; final DEF SPEF and netlist byte-identical to fbd7081; make signoff on a clean clone of 72b92c0: SIGNOFF PASS; --release: SIGNOFF PASS
