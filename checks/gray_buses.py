@@ -67,7 +67,7 @@ def digest(path):
 
 def checkout_commit():
     try:
-        result = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"],
+        result = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7", "--exclude=*"],
                                 capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         sys.exit(f"gray_buses: cannot read the checkout's commit ({error})")

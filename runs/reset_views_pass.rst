@@ -99,7 +99,7 @@ this run):
    * - SLVT share of the top's own cells
      - 3.75%
      - 3.62%
-   * - Top's own placed cells with its 16 SRAMs, taps aside
+   * - Top's own placed cells with its 16 macros (eight lanes, eight SRAMs), taps aside
      - 38,015
      - 38,282 (349,906 with eight lanes of 38,953, against
        334,000 planned)
