@@ -223,8 +223,9 @@ doc/tofd_lane.png: $(BUILD)/tofd_lane/final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ RESOLUTION=0.3 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_tofd_lane)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/tofd_lane/logs/doc_picture.log 2>&1
 
-# Hold buffers of a routed level by the pin that each chain ends on, and the
-# ends that each hold margin would pad without them (scripts/hold_buffers.tcl)
+# Hold buffers of a routed level by the end of each chain and the mode whose
+# hold check needs them, with the padded scan hops (scripts/hold_buffers.tcl).
+# The table and the list of hops go to the level's reports folder.
 define hold_buffer_rules
 hold-buffers-$(1): $(BUILD)/$(1)/final.odb scripts/hold_buffers.tcl
 	@set -o pipefail; $(call level_env,$(1)) STAGE_IN=$$< CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
