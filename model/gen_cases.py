@@ -641,13 +641,18 @@ def case_backpressure():
     return case
 
 
+def ppm_word(ppm, time_ps):
+    """First transmit word that starts at or after time_ps at the lane clock's offset."""
+    return math.ceil(time_ps * (1 + ppm * 1e-6) / WORD_PS)
+
+
 def ppm_case(name, ppm, seed, frame_words, flags, idle_lanes=(), tracked=None):
     case = Case(name, seed, ppm=ppm, skews=[0, 24, 8, 16, 24, 4, 20, 12], ready_pct=75,
                 flags=FLAG_ELASTIC | flags)
     rng = case.rng
 
-    # Lanes pair up on four phases: at this offset each phase sweeps the core cycle anyway
-    case.phases_ps = [(k % 4) * WORD_PS // 4 + 137 for k in (0, 1, 2, 3, 1, 0, 3, 2)]
+    # Eight phases half a nanosecond apart, in no order of skew
+    case.phases_ps = [k * WORD_PS // 8 + 137 for k in (0, 3, 6, 1, 4, 7, 2, 5)]
     case.layout(frame_words)
     targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
     for frame in range(len(frame_words) if tracked is None else tracked):
@@ -657,30 +662,70 @@ def ppm_case(name, ppm, seed, frame_words, flags, idle_lanes=(), tracked=None):
     return case
 
 
+# Rate matching at 300 ppm. A lane slips one word against the tick every
+# 3,333 words and drifts one core cycle in a sixth of that, and its elastic
+# buffer adds or drops at most one SKP a group. START_PS covers the reset
+# release, the first eight words and the lane-ready synchronizers.
+SLIP_PS = round(WORD_PS / 300e-6)
+DRIFT_PS = SLIP_PS // 6
+GROUP_PS = m.SKP_INTERVAL * WORD_PS
+START_PS = 1_000_000
+
+
+def rate_match_ps(slips):
+    """Latest time of the SKP add or drop that a lane makes after the given slips."""
+    return slips * SLIP_PS + DRIFT_PS + GROUP_PS + START_PS
+
+
 def case_ppm_minus():
     """-300 ppm, with the register map tested during the traffic.
 
-    The lanes slip one word against the tick every 13.3 us, and the first SKP
-    add comes after about 31 us at best, at a lane phase of 1.6 ns. Lanes 0 to
-    2 take that phase and must each show an add; the bench reads them last.
-    The register map test and the final register reads fill the time. Lane 7
-    carries no packets, since the register map test changes its HIST_MIN_COUNT.
+    A lane word lasts 4.0012 ns, so every lane slips one word against the
+    tick each 13.3 us, whatever its phase. The read side starts at a fill of
+    8, or of 9 when a word lands on the first tick, and such a lane is back
+    at 8 within one core cycle of drift (2.2 us). The first SKP group (one
+    every 512 words, 2.05 us) after the fill falls below 6 adds one SKP,
+    which takes it back to 6. The second add of a lane thus comes at most
+    four slips, the drift and a group after the start, by 58.6 us with the
+    start, and by 71.9 us for a lane that settles one word fuller. The bench
+    reads the add counters of all eight lanes from then on, and the other
+    registers in the 20 us before, after the last frame. Lane 7 carries no
+    packets, since the register map test changes its HIST_MIN_COUNT.
     """
-    case = ppm_case("ppm_minus", -300, 111, [1250] * 2,
+    case = ppm_case("ppm_minus", -300, 111, [1250] * 10,
                     FLAG_SKP_ADDS | FLAG_LANE_STATUS | FLAG_REGISTER_MAP | FLAG_RESULT_COUNT,
                     idle_lanes=(7,))
-    case.phases_ps = [1600, 1600, 1600, 137, 1137, 2137, 3137, 2637]
-    case.adds_word = 31_200_000 // WORD_PS
-    case.adds_lanes = 0b111
+    case.adds_word = ppm_word(case.ppm, rate_match_ps(5))
+    case.adds_lanes = 0xFF
     return case
 
 
 def case_ppm_plus():
-    """+300 ppm; peak-edge spots on every bin run while the registers are read."""
-    case = ppm_case("ppm_plus", 300, 113, [250, 250, 970], FLAG_SKP_DROPS, tracked=2)
+    """+300 ppm; peak-edge spots on every bin run while the registers are read.
+
+    The write fill rises one word each 13.3 us, and its highest value is 10
+    once the read side runs. A SKP that arrives with the write fill above 10
+    is dropped, one a group. The second drop of a lane thus comes at most two
+    slips, a core cycle of drift and a group after the start, by 31.9 us,
+    and by 45.3 us for a lane that settles one word emptier. The bench has
+    no list of lanes that must drop, so every register is read after that,
+    and frames keep the lanes busy until then.
+    """
+    check = ppm_word(300, rate_match_ps(3))
+    first = [250, 250]
+
+    # Frames of up to 1,250 words up to the check, less its SKP groups
+    logical = check - 2 * (check // m.SKP_INTERVAL) - min(check % m.SKP_INTERVAL, 2)
+    span = logical - 60 - LEAD_WORDS - sum(first)
+    count = math.ceil(span / 1250)
+    fillers = [span // count + int(k < span % count) for k in range(count)]
+    frames = first + fillers + [970]
+    case = ppm_case("ppm_plus", 300, 113, frames, FLAG_SKP_DROPS, tracked=len(frames) - 1)
     for lane in range(m.LANES):
-        peak_edge_frame(case, lane, 2)
-    case.check_word = case.frame_start[2] + 60
+        peak_edge_frame(case, lane, len(frames) - 1)
+    case.check_word = case.frame_start[-1] + 60
+    if m.transmit_index(case.check_word) < check:
+        raise ValueError(f"{case.name}: registers read before word {check}")
     return case
 
 

@@ -6,6 +6,8 @@ import re
 import sys
 
 LANES = 8
+# SKP adds at -300 ppm, or drops at +300 ppm, that every lane must show
+RATE_MATCHES = 2
 TEST = re.compile(r"^test (\w+): (-?\d+) ppm, word period (\d+) fs")
 LANE = re.compile(r"^lane (\d) skew (\d+) phase (\d+) ps: elastic fill (\d+) to (\d+), overflow ([01]), "
                   r"underflow ([01]), SKP adds (\d+) drops (\d+), deskew level up to (\d+)$")
@@ -49,6 +51,13 @@ def read_run(view, log):
     for lane, figures in run["lanes"].items():
         if figures["overflow"] or figures["underflow"]:
             run["faults"].append(f"lane {lane} elastic buffer overflowed or ran empty")
+
+    # The bench asks for one add on each listed lane and counts no drops per lane
+    if run.get("ppm"):
+        kind = "adds" if run["ppm"] < 0 else "drops"
+        short = [lane for lane, figures in sorted(run["lanes"].items()) if figures[kind] < RATE_MATCHES]
+        if short:
+            run["faults"].append(f"lanes {short} made fewer than {RATE_MATCHES} SKP {kind}")
     return run
 
 
