@@ -59,6 +59,7 @@ level_constraints = $(COMMON_CONSTRAINTS) $(wildcard constraints/$(1)_*.sdc)
 FLOW_COMMON := flow/open.tcl $(wildcard $(HOOKS_DIR)/options.tcl)
 STAGE_HELPERS_floorplan := flow/scan_swap.tcl
 STAGE_HELPERS_gplace := flow/scan_stitch.tcl
+STAGE_HELPERS_cts := flow/scan_stitch.tcl
 STAGE_HELPERS_drt := flow/extract.tcl
 STAGE_HELPERS_eco := flow/extract.tcl
 STAGE_HELPERS_final := flow/extract.tcl

@@ -98,7 +98,7 @@ scan_command = mkdir -p $(5) \
   && $(PYTHON) checks/scan_chains.py judge --expected $(5)/chains.json --log $(5)/shift.log
 
 SCAN_CHAINS_tofd_lane := 4
-SCAN_CHAINS_tofd_top := 34
+SCAN_CHAINS_tofd_top := 37
 SCAN_NETLISTS_tofd_lane := $(call layout_netlist,tofd_lane)
 SCAN_NETLISTS_tofd_top := $(LAYOUT_NETLISTS)
 SCAN_BENCH_tofd_lane := scan_lane_tb

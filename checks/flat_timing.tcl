@@ -44,27 +44,34 @@ foreach {check delay} {setup max hold min} {
 # Insertion and skew are figures of the trees themselves, so we take them
 # without the on-chip-variation derates, which would count the early and
 # late spread of every shared buffer as skew. The slack above keeps them.
-# Every register takes the clock's rising edge, so the rise-to-rise section
-# of the report gives the figures. Its fall section would set the falling
-# edge's late arrival against the rising edge's early one.
+# Every register cell takes the rising edge at its clock pin. Those on the
+# clock's rising edge are in the report's rise-to-rise section, and those on
+# its falling edge, which sit behind a clock inverter (the lanes' PHY
+# registers), in the fall-to-rise section. The other two sections hold the
+# edges that the registers do not use.
 proc latency_range {clock} {
+  set sections {{rise rise}}
   if {[llength [all_registers -fall_clock $clock]]} {
-    error "flat_timing: registers on the falling edge of $clock, which the latency figures leave out"
+    lappend sections {fall rise}
   }
   with_output_to_variable text [list report_clock_latency -clocks $clock -digits 3]
   set low {}
   set high {}
+  set found {}
   set section ""
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
-      set section "$from $to"
-    } elseif {$section eq "rise rise" && [regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
+      set section [list $from $to]
+    } elseif {$section in $sections && [regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
       lappend low $early
       lappend high $late
+      lappend found $section
     }
   }
-  if {![llength $low]} {
-    error "flat_timing: no rising-edge latency of $clock in '[string trim $text]'"
+  foreach section $sections {
+    if {$section ni $found} {
+      error "flat_timing: no [join $section -to-] latency of $clock in '[string trim $text]'"
+    }
   }
   list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
 }

@@ -9,8 +9,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from cell_models import kit_modules  # noqa: E402
 
-REPEATERS = ("BUF", "HB", "INV")
-SCAN_FLOP = "SDFH"
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
+INVERTERS = ("INV", "CKINV")
+SCAN_FLOPS = ("SDFH", "SDFL")
+FALLING_EDGE_FLOP = "SDFL"
 PATTERN_CYCLES = 256
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\[\d+(?::\d+)?\]|\d+'[bdhBDH][0-9a-fA-FxXzZ_]+|\d+|[(){},;.=]")
@@ -150,10 +152,12 @@ class Design:
         self.modules = modules
         self.kit = kit
         self.loads = {}
+        self.drivers = {}
         self.outputs = {}
         self.by_name = {}
         for module in modules.values():
             loads = {}
+            drivers = {}
             for master, name, pins in module.instances:
                 for pin, bits in pins.items():
                     directions = self.pin_directions(master, pin, len(bits))
@@ -161,7 +165,10 @@ class Design:
                         net = module.find(bit)
                         if direction != "output":
                             loads.setdefault(net, []).append((master, name, pin_bit))
+                        else:
+                            drivers[net] = (master, name)
             self.loads[module.name] = loads
+            self.drivers[module.name] = drivers
             self.outputs[module.name] = {}
             for port, direction in module.direction.items():
                 if direction == "output":
@@ -192,6 +199,23 @@ class Design:
             sys.exit(f"scan_chains: no instance {name} in {module}")
         return self.by_name[module][name]
 
+    def falling_edge(self, module, master, pins):
+        """Whether a scan flop takes the falling edge of its clock: a
+        falling-edge cell, or a rising-edge one behind an odd number of
+        inverters up to the first cell that is no repeater."""
+        falling = master.startswith(FALLING_EDGE_FLOP)
+        net = self.modules[module].find(pins["CLK"][0]) if "CLK" in pins else None
+        for _ in range(256):
+            driver = self.drivers[module].get(net)
+            if driver is None or not driver[0].startswith(REPEATERS):
+                return falling
+            falling ^= driver[0].startswith(INVERTERS)
+            _, driver_pins = self.instance(module, driver[1])
+            if "A" not in driver_pins:
+                return falling
+            net = self.modules[module].find(driver_pins["A"][0])
+        sys.exit(f"scan_chains: the clock of a flop in {module} loops through repeaters")
+
     def next_stops(self, module, net):
         """Where the scan path goes from a net: (kind, detail, inversion)."""
         stops = []
@@ -209,22 +233,26 @@ class Design:
                 if master in self.modules:
                     if pin.startswith("scan_in["):
                         stops.append(("block", (master, name, pin), inversion))
-                elif master.startswith(SCAN_FLOP) and pin == "SI":
+                elif master.startswith(SCAN_FLOPS) and pin == "SI":
                     stops.append(("flop", name, inversion))
                 elif master.startswith(REPEATERS) and pin == "A":
                     _, pins = self.instance(module, name)
                     output = self.modules[module].find(pins["Y"][0])
-                    pending.append((output, inversion ^ master.startswith("INV")))
+                    pending.append((output, inversion ^ master.startswith(INVERTERS)))
         return stops
 
     def trace(self, top, chain):
-        """Flops and polarity of the chain from scan_in[chain] to scan_out[chain],
-        through buffers, inverters, scan flops (SI in, QN out) and the ports
-        of hardened blocks."""
+        """Flops, shift length and polarity of the chain from scan_in[chain] to
+        scan_out[chain], through buffers, inverters, scan flops (SI in, QN out)
+        and the ports of hardened blocks. A falling-edge flop right behind a
+        rising-edge one (or the scan input) takes its bit in the same cycle,
+        so it adds no shift cycle; one behind another falling-edge flop does."""
         stack = []
         module = top
         net = self.modules[top].find(f"scan_in[{chain}]")
         flops = 0
+        length = 0
+        after_falling = False
         inversion = 0
         visited = set()
         while True:
@@ -242,7 +270,10 @@ class Design:
                 visited.add(key)
                 flops += 1
                 inversion ^= 1
-                _, pins = self.instance(module, detail)
+                master, pins = self.instance(module, detail)
+                falling = self.falling_edge(module, master, pins)
+                length += 0 if falling and not after_falling else 1
+                after_falling = falling
                 if "QN" not in pins:
                     return None, f"chain {chain}: {detail} drives nothing"
                 net = self.modules[module].find(pins["QN"][0])
@@ -260,7 +291,7 @@ class Design:
                 module = parent
                 net = self.modules[module].find(bit)
             elif detail == f"scan_out[{chain}]":
-                return {"flops": flops, "inverting": bool(inversion)}, None
+                return {"flops": flops, "length": length, "inverting": bool(inversion)}, None
             else:
                 return None, f"chain {chain}: ends on {detail}, not scan_out[{chain}]"
 
@@ -281,12 +312,13 @@ def trace(args):
         else:
             chains[chain] = found
             polarity = "inverting" if found["inverting"] else "true"
-            print(f"scan_chains: {args.top} chain {chain}: {found['flops']} flops, {polarity}")
+            print(f"scan_chains: {args.top} chain {chain}: {found['flops']} flops, "
+                  f"{found['length']} shift cycles, {polarity}")
     for failure in failures:
         print(f"FAIL {args.top} {failure}")
     if failures:
         sys.exit(1)
-    cycles = max(found["flops"] for found in chains.values()) + PATTERN_CYCLES
+    cycles = max(found["length"] for found in chains.values()) + PATTERN_CYCLES
     args.output.write_text(json.dumps({"top": args.top, "cycles": cycles, "chains": chains}, indent=1) + "\n")
     print(f"scan_chains: {args.top} needs {cycles} shift cycles")
 
@@ -333,8 +365,8 @@ def judge(args):
                      if (flip[stream[n - length]] if inverted else stream[n - length]) != seen[n]]
             if wrong:
                 verdict = f"{len(wrong)} bits differ from the stream shifted by {length}, first at cycle {wrong[0]}"
-            elif length != want["flops"]:
-                verdict = f"length {length}, the netlist has {want['flops']} flops"
+            elif length != want["length"]:
+                verdict = f"length {length}, the netlist's chain shifts in {want['length']} cycles"
             elif inverted != want["inverting"]:
                 verdict = f"{polarity}, the netlist's chain is {'inverting' if want['inverting'] else 'true'}"
         print(f"{chain:>5} {want['flops']:>6} {length if length is not None else '-':>7} {polarity:>9}  {verdict}")

@@ -1,9 +1,9 @@
-// Scan shift through the 34 chains of the tofd_top netlist and its lanes
+// Scan shift through the 37 chains of the tofd_top netlist and its lanes
 module scan_top_tb;
 
   logic scan_clk;
-  logic [33:0] scan_in;
-  logic [33:0] scan_out;
+  logic [36:0] scan_in;
+  logic [36:0] scan_out;
 
   // Functional clocks held low, resets released
   tofd_top dut (
@@ -34,7 +34,7 @@ module scan_top_tb;
     .scan_out(scan_out)
   );
 
-  scan_shift #(.CHAINS(34)) u_shift (
+  scan_shift #(.CHAINS(37)) u_shift (
     .scan_clk(scan_clk),
     .scan_in(scan_in),
     .scan_out(scan_out)

@@ -20,7 +20,7 @@ module xcheck_tb;
   logic scan_clk = 1'b0;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [33:0] scan_in = '0;
+  logic [36:0] scan_in = '0;
 
   // Observed
   logic ring_req_ready;
@@ -30,7 +30,7 @@ module xcheck_tb;
   logic [63:0] m_axis_tdata;
   logic m_axis_tvalid;
   logic m_axis_tlast;
-  logic [33:0] scan_out;
+  logic [36:0] scan_out;
 
   tofd_top dut (
     .phy_data(phy_data),

@@ -9,6 +9,11 @@ set_clock_uncertainty -setup 160 [get_clocks lane_rclk]
 set_clock_uncertainty -setup 100 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk lane_rclk ring_clk}]
 
+# The recovered clock is high for 40 to 60% of its period, so a path from
+# one of its edges to the other can lose 400 ps of the half period as well.
+set_clock_uncertainty -setup 560 -rise_from [get_clocks lane_rclk] -fall_to [get_clocks lane_rclk]
+set_clock_uncertainty -setup 560 -fall_from [get_clocks lane_rclk] -rise_to [get_clocks lane_rclk]
+
 # Mode
 # The clock muxes pass the functional clocks and every scan flop takes D.
 # The test clock and the scan inputs are held low, as the SoC holds them
@@ -24,11 +29,15 @@ source constraints/derates.sdc
 source /opt/signoff/sdc.tcl
 
 # PHY port, south edge
-# The top gives 1400 ps of input delay at its pin; its input buffer and the
-# short wire up to our pin add 30 ps.
+# The PHY launches on the clock at its own pin, which is our lane_rclk port,
+# not on our registers' clock, so these delays count from the edge at the
+# port. The top gives 1400 ps of input delay at its pin; its input buffer
+# and the short wire up to our pin add 30 ps. The registers capture on the
+# falling edge.
+set_input_delay -clock lane_rclk -max 1430 [get_ports {phy_data[*] phy_type[*]}]
+set_input_delay -clock lane_rclk -min 0 [get_ports {phy_data[*] phy_type[*]}]
+
 set lane [at_mean_arrival lane_rclk]
-set_input_delay {*}$lane -max 1430 [get_ports {phy_data[*] phy_type[*]}]
-set_input_delay {*}$lane -min 0 [get_ports {phy_data[*] phy_type[*]}]
 
 # Result link and deskew control, north edge
 # Both ends are registers next to the pins. Of the 647 ps left after

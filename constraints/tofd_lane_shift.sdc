@@ -28,10 +28,17 @@ set_output_delay {*}$test -min 0 [get_ports {scan_out[*]}]
 # Functional ports
 # They carry nothing while the chains shift. We time them on scan_clk with
 # the test budget, so that no output is left without a check.
-set data_inputs [get_ports {phy_data[*] phy_type[*] res_credit desk_tick desk_pop desk_hunt ring_in_valid ring_in_data[*]}]
+set data_inputs [get_ports {res_credit desk_tick desk_pop desk_hunt ring_in_valid ring_in_data[*]}]
 set data_outputs [get_ports {res_valid res_data[*] desk_level[*] desk_mark desk_error lane_up ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$test -max 5000 $data_inputs
 set_input_delay {*}$test -min 0 $data_inputs
+
+# The PHY pins come straight from the top's ports, which the tester changes
+# 2.5 ns after the rising edge at its pin; we count from the edge at ours
+# and add the top's input buffer and wire. The falling-edge registers then
+# have half a period of hold even from 0.
+set_input_delay -clock scan_clk -max 2530 [get_ports {phy_data[*] phy_type[*]}]
+set_input_delay -clock scan_clk -min 0 [get_ports {phy_data[*] phy_type[*]}]
 set_output_delay {*}$test -max 5000 $data_outputs
 set_output_delay {*}$test -min 0 $data_outputs
 

@@ -11,6 +11,12 @@ set_clock_uncertainty -setup 160 [get_clocks lane_rclk*]
 set_clock_uncertainty -setup 100 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Each recovered clock is high for 40 to 60% of its period. The PHY words
+# reach the lanes' falling-edge registers, which may come 400 ps early.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_clock_uncertainty -setup 560 -rise_from [get_clocks lane_rclk$lane] -fall_to [get_clocks lane_rclk$lane]
+}
+
 # Mode
 # The clock muxes pass the functional clocks and every scan flop takes D.
 # The test clock and the scan inputs are held low, as the SoC holds them
@@ -66,7 +72,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # the chain's domain: core_clk, but ring_clk for the top's chain 1 and each
 # lane's chain 1, and the lane's clock for each lane's chain 0.
 set ring_chains [get_ports {scan_out[1]}]
-set core_chains [get_ports {scan_out[0]}]
+set core_chains [get_ports {scan_out[0] scan_out[34] scan_out[35] scan_out[36]}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set base [expr {2 + 4 * $lane}]
   set phy [at_mean_arrival lane_rclk$lane]

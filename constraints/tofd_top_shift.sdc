@@ -30,12 +30,15 @@ set_output_delay {*}$test -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$test -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
-# They carry nothing while the chains shift. We time them on scan_clk with
-# the test budget, so that no output is left without a check.
+# They carry nothing while the chains shift, and the capture cycle takes
+# them at D. The tester changes its inputs 2.5 ns after the rising edge of
+# scan_clk at the pin. Counted from the mean arrival at the registers, that
+# is 2.5 ns less the tree's insertion, which we take as at most 1 ns. The
+# lanes' PHY registers capture on the falling edge, 5 ns after the rising.
 set data_inputs [get_ports {phy_data[*] phy_type[*] m_axis_tready ring_req_valid ring_req_write ring_req_addr[*] ring_req_wdata[*]}]
 set data_outputs [get_ports {m_axis_tvalid m_axis_tlast m_axis_tdata[*] ring_req_ready ring_rsp_valid ring_rsp_rdata[*] ring_rsp_error}]
-set_input_delay {*}$test -max 5000 $data_inputs
-set_input_delay {*}$test -min 0 $data_inputs
+set_input_delay {*}$test -max 2500 $data_inputs
+set_input_delay {*}$test -min 1500 $data_inputs
 set_output_delay {*}$test -max 5000 $data_outputs
 set_output_delay {*}$test -min 0 $data_outputs
 

@@ -218,6 +218,60 @@ cases.
        with ring writes during and right after each reset read back
        afterwards
 
+Findings on the change of release 1.1
+======================================
+
+The PHY registers' capture edge and the test timing of release 1.1 were
+reviewed in the same way, from the requirements, the specification and the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The PHY launches on the ``lane_rclk`` edge at its own pin, while the
+       lane timed its PHY port from its registers' mean clock arrival. The
+       top, which times the same pins through the lane's view, paid each
+       lane's clock insertion (about 210 ps at FF) as hold delay: 4,294
+       hold buffers on the 280 PHY input bits, 14 to 18 a bit.
+     - serious
+     - ``phy_rx`` captures on the falling edge and registers the word again
+       on the rising edge. Both levels time the PHY port from the edge at the
+       pin.
+     - sign-off slack at both levels; flat timing; the hold-buffer table of
+       runs/hold_recovery.rst
+   * - C2
+     - A falling-edge capture followed by the CRC logic made the CRC path
+       a half-period path. With the recovered clock 62% high it missed setup
+       by 62 ps at SS, and at 33% high the PHY input missed by 27 ps.
+       Neither the requirements nor the plan bounded the duty cycle.
+     - serious
+     - The rising-edge register after the capture, a duty cycle of 40% to
+       60% in the specification, and 400 ps more setup uncertainty on paths
+       between the two edges in both levels' constraints.
+     - sign-off slack at both levels
+   * - C3
+     - The flat-timing check stopped on any register on a clock's falling
+       edge, so it could no longer run on the lanes.
+     - serious
+     - The check takes each register's latency on its active edge.
+     - ``make check-flat-timing``
+   * - C4
+     - After a capture, the falling-edge block shifts half a cycle before
+       the flop behind it, so the block's last captured bit is never
+       unloaded.
+     - minor
+     - None in the chain. The same word is captured by the rising-edge
+       registers behind the block, whose bits are unloaded. The
+       specification states the capture order.
+     - none; stated in the specification under Scan and clock gating
+
 Open point
 ==========
 

@@ -43,7 +43,7 @@ on M2 to M7, and M8 and M9 carry power.
      - 40% to 60% (278.3 to 417.5 um)
      - M5 and M3
      - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,
-       ``scan_in[33:0]``, ``scan_out[33:0]``
+       ``scan_in[36:0]``, ``scan_out[36:0]``
    * - North, east
      - 62% to 90% (431.4 to 626.3 um)
      - M5 and M3
@@ -205,10 +205,11 @@ registers at the lanes' mean arrival, and flat timing of both levels meets
 the AXI budgets with 8.9 ps of setup slack at SS (run *Reset views pass:
 recovery checks in both modes*). The SoC's registers on
 the AXI link must therefore be clocked close to that arrival, or the
-difference comes out of the 333 ps. The PHY budget counts from the arrival of ``lane_rclk[i]`` at
-lane i's registers, at most 328.4 ps after the lane port, which is a short
-wire across the PHY strip from the top's pin. Each PHY's launch must be
-timed against that arrival.
+difference comes out of the 333 ps. The PHY budget counts from the edge of
+``lane_rclk[i]`` at the top's pin, on which the PHY launches: its word must
+change no earlier than that edge and settle within 1.4 ns of it. The
+recovered clock must be high for 40% to 60% of its period, since the lanes
+capture the word on its falling edge.
 
 A lane clock may stop while its CDR is unlocked, also through a reset. The
 lane is then out of service, and the others go on. ``ring_clk`` must run
@@ -309,7 +310,7 @@ Scan
 ``scan_mode`` = 1 selects ``scan_clk`` on every clock mux and holds every
 reset synchronizer released, and ``scan_en`` = 1 shifts. Every flop is on a
 chain, no chain crosses a clock-mux branch, and the clock gates pass the
-clock while ``scan_en`` is 1. There are 34 chains, all shifted by
+clock while ``scan_en`` is 1. There are 37 chains, all shifted by
 ``scan_clk``:
 
 .. list-table::
@@ -318,27 +319,33 @@ clock while ``scan_en`` is 1. There are 34 chains, all shifted by
    * - Chain
      - Domain in function
      - Flops
-   * - 0
+   * - 0, 34, 35, 36
      - top, ``core_clk``
-     - 12,703, inverting
+     - 3,182, 3,191 (inverting), 3,161 (inverting) and 3,169 (inverting)
    * - 1
      - top, ``ring_clk``
      - 296
    * - 2 + 4i
      - lane i, ``lane_rclk[i]``
-     - 813, inverting
+     - 848 in 847 shift cycles
    * - 3 + 4i
      - lane i, ``ring_clk``
      - 130
    * - 4 + 4i, 5 + 4i
      - lane i, ``core_clk``
-     - 4,381 (inverting) and 3,862
+     - 4,145 (inverting) and 4,098
 
 An inverting chain delivers the complement of what was shifted in. The
-longest chain takes 12,703 cycles, 127 us at 100 MHz. The lengths are those of
-the run *Reset views pass: recovery checks in both modes*, whose scan
-shift check shifted every chain with its length and polarity. The lane's core
-chains follow the clock gates, so their lengths differ.
+longest chain takes 4,145 cycles, 41 us at 100 MHz. The lengths are those of
+the scan shift check (``make check-scan``) on the routed layouts of release
+1.1 (run *Hold recovery*, runs/hold_recovery.rst), which shifted every chain
+with its length and polarity. The top's core domain is split into x strips
+of about equal flop counts, and the lane's into two, each ending between
+clock groups, so the lengths differ a little. The flow stitches the chains
+after global placement and again, leaf by leaf, once the clock tree stands.
+The lane's chain 2 + 4i holds the PHY registers, which capture on the
+falling edge, so it shifts in one cycle less than its flop count. Every
+other chain shifts in as many cycles as it has flops.
 
 Hand-off views
 ==============

@@ -96,11 +96,17 @@ Top ports
      -
      - north
      - test
-   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``, ``scan_in[36:34]``, ``scan_out[36:34]``
      - in, out
      - ``scan_clk``
      - north
-     - chains 0 and 1 are the top's own, chain 2 + 4i + k is lane i's chain k
+     - the top's own chains: 0 and 34 to 36 in the core domain, 1 in the ring
+       domain
+   * - ``scan_in[33:2]``, ``scan_out[33:2]``
+     - in, out
+     - ``scan_clk``
+     - north
+     - lane i's chain k on the pair 2 + 4i + k
 
 The ring request port takes one access at a time: ``ring_req_ready`` is 1
 only while no access is outstanding and the ring is out of reset. Every

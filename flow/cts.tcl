@@ -281,6 +281,10 @@ if {[info exists scan_mux_delay]} {
 }
 global_connect
 
+# Scan chains again, leaf by leaf of the built tree
+set scan_group_by leaf
+source flow/scan_stitch.tcl
+
 # Constraints again, with the port budgets on the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -83,7 +83,8 @@ proc mend_setup {end} {
         continue
       }
       set inst [get_cells -of_objects $pin]
-      if {![removable $inst] || ![string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+      set cell [get_property [get_lib_cells -of_objects $inst] name]
+      if {![removable $inst] || !([string match BUF* $cell] || [string match HB* $cell])} {
         continue
       }
       set room [hold_room_without $inst]

@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_L$} [$master getName] -> drive]} {
-    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_L$} [$master getName] -> edge drive]} {
+    set twin [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_L]
     set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
   }
 }

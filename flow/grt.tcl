@@ -16,7 +16,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+if {![info exists global_route_hold] || $global_route_hold} {
+  repair_hold
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 

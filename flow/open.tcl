@@ -98,7 +98,8 @@ proc um {value} {
   ord::microns_to_dbu $value
 }
 
-# Hold repair at the level's margin. Macros matched by macro_hold_uncertainty
+# Hold repair at the level's margin, with the level's hold_cells allowed for
+# this repair alone. Macros matched by macro_hold_uncertainty
 # {pattern value} get that hold uncertainty on their clock pins in every
 # mode while the repair runs; it stands in place of the clocks' own, so the
 # macros' inputs keep value minus that much more margin than the rest.
@@ -122,7 +123,13 @@ proc repair_hold {args} {
     }
     set_mode func
   }
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
   repair_timing -hold -hold_margin $::hold_margin {*}$args
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
   if {[llength $pins] > 0} {
     foreach mode $modes {
       set_mode $mode

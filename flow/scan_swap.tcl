@@ -6,10 +6,10 @@ set scan_en [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_L$} [$master getName] -> drive]} {
+  if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_L$} [$master getName] -> edge drive]} {
     continue
   }
-  set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
+  set twin [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_L]
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {

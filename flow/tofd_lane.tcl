@@ -68,8 +68,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_max_skew 40
 
 # Timing repair after the tree
-set setup_margin 5
-set hold_margin 5
+# A new netlist moves the tree's leaves, and the skew across one CORDIC
+# stage moved its slack by 20 ps between two such layouts. Repair aims 30 ps
+# beyond the constraints so that the lane keeps its setup margin whatever
+# the tree does.
+set setup_margin 30
+
+# Hold is repaired to 10 ps: flat timing over both levels reads hold inside
+# the lane a few picoseconds worse than the lane's own timing does. There is
+# no repair on the global routes, whose estimates read many scan hops short
+# that meet hold once extracted; the repair after detailed routing pads the
+# ends that miss.
+set hold_margin 10
+set global_route_hold 0
+
+# Hold repair may use the kit's hold buffers, as at the top
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_adjustments {M2 0.5 M3 0.3}

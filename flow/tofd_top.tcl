@@ -120,10 +120,13 @@ set band_height_um 5.0
 # Placement: a buffer on every input port
 set port_buffer BUFx4_ASAP7_75t_L
 
-# Scan chains of the top's own flops; the lanes' chains are wired in the RTL
+# Scan chains of the top's own flops; the lanes' chains are wired in the RTL.
+# Four core chains in x strips keep each one shorter than a lane's longest.
+# Chains 34 to 36 take the port pairs above the lanes', so that every other
+# index stays where it was.
 set synchronizer_first_stage {*.meta\[*}
 set scan_chains {
-  {core_clk 0}
+  {core_clk 0 34 35 36}
   {ring_clk 1}
 }
 
@@ -150,16 +153,27 @@ set scan_tree_leaf_buffer BUFx8_ASAP7_75t_L
 set scan_tree_offset 3.0
 
 # Timing repair after the tree
-# The SRAMs ask for 50 ps of hold at every corner, and repairs on
-# estimated wires fall short of it after extraction by up to 35 ps, so
-# their inputs keep 25 ps of margin: 15 ps more hold uncertainty on their
-# clock pins (25 ps where the constraints give 10) during hold repair. The
-# rest keeps 10 ps. At 25 ps everywhere, nearly every scan hop of the top
-# needed padding: without hold buffers, 11,948 SI pins read under 25 ps of
-# hold slack at FF on placement estimates, and 180 under 10 ps.
+# The routed flow reads hold within 0.2 ps of sign-off at its worst end, so
+# the margin only covers that and the rounding of the last repair: 3 ps.
+# The SRAMs have typical views alone, and their inputs keep 25 ps beyond
+# the constraints: 22 ps more hold uncertainty on their clock pins during
+# hold repair (32 ps where the constraints give 10).
 set setup_margin 5
-set hold_margin 10
-set macro_hold_uncertainty {fakeram_* 25}
+set hold_margin 3
+set macro_hold_uncertainty {fakeram_* 32}
+
+# Hold repair may use the kit's hold buffers, which the don't-use list keeps
+# from every other step. The RVT ones give 20 to 45 ps at FF for the area
+# of a BUFx2 to a BUFx4, which give 23 and 30 ps.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# No hold repair on the global routes. Their estimates read hold a few
+# picoseconds short at many scan hops and register inputs that meet it once
+# the routes are extracted. On one layout this repair put in 4,429 of the
+# top's 6,044 hold buffers, and the final wires needed 4,100 of the 6,044 in
+# neither mode. Hold is repaired again after detailed routing, on the
+# extracted wires.
+set global_route_hold 0
 
 # After routing, hold repair pads only the ends under the margin, where the
 # tool offers that (tool_options routed_hold). By default it also pads ends
@@ -176,7 +190,7 @@ set routed_hold_missed_only 1
 # paths on their own branches. A buffer adds about 25 ps at SS and 12 ps at
 # FF in RVT, less in LVT and SLVT.
 set eco_setup_target 4
-set eco_hold_target 4
+set eco_hold_target $hold_margin
 set eco_hold_scenes {slow fast shift_slow shift_fast}
 set eco_removable {hold* eco_hold_*}
 set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}

@@ -54,7 +54,7 @@ package tofd_pkg;
   // Lanes and scan
   localparam int LANES = 8;
   localparam int LANE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = 5;
   localparam int TOP_SCAN_PORTS = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
   // CORDIC angle table, atan(2**-i) in 2**-16 turn

@@ -36,8 +36,8 @@ module tofd_top
   input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [33:0]  scan_in,
-  output logic [33:0]  scan_out
+  input  logic [36:0]  scan_in,
+  output logic [36:0]  scan_out
 );
 
   // Clocks and resets of the top's own logic
@@ -596,7 +596,9 @@ module tofd_top
 
   // Scan
   // The top's own chains are stitched by the flow; until then their outputs
-  // are tied low.
-  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
+  // are tied low. They take the two port pairs below the lanes' and the
+  // three above.
+  assign scan_out[1:0] = '0;
+  assign scan_out[TOP_SCAN_PORTS-1:TOP_SCAN_PORTS-3] = '0;
 
 endmodule

@@ -17,8 +17,8 @@ BANDS = [(1 / 6, 1 / 9), (1 / 2, 1 / 9), (5 / 6, 1 / 9)]
 LANES = 8
 CHANNEL_MAX = 12.0
 TOP_LAYER = {"tofd_lane": "M6", "tofd_top": "M7"}
-LANE_SCAN_CHAINS = 4
-TOP_SCAN_CHAINS = 2
+LANE_SCAN_CHAINS = {"lane_rclk": [0], "ring_clk": [1], "core_clk": [2, 3]}
+TOP_SCAN_CHAINS = {"core_clk": [0, 34, 35, 36], "ring_clk": [1]}
 SOUTH_PORTS = ("phy_data", "phy_type", "lane_rclk", "lane_rst_n")
 RING_WEST = ("ring_in_valid", "ring_in_data")
 RING_EAST = ("ring_out_valid", "ring_out_data")
@@ -176,7 +176,16 @@ def check_layers(check, design, settings, level):
             check.expect(shape[0] not in above, f"pin {name} on {shape[0]}, above {top}")
 
 
-def check_chains(check, design, count, first):
+def check_settings_chains(check, settings, want):
+    """The flow's chain numbers of each clock domain."""
+    found = {}
+    for domain in tcl_settings.split(settings["scan_chains"]):
+        clock, *numbers = tcl_settings.split(domain)
+        found[clock] = [int(number) for number in numbers]
+    check.expect(found == want, f"settings: scan chains {found}, not {want}")
+
+
+def check_chains(check, design, chains):
     """Each chain runs from scan_in through SI and QN of scan flops to scan_out,
     through any buffers and inverters that the repair put on the way."""
     loads = {}
@@ -201,7 +210,7 @@ def check_chains(check, design, count, first):
         return found
 
     port_net = {pin: net for net, pins in design.nets.items() for inst, pin in pins if inst == "PIN"}
-    for chain in range(first, first + count):
+    for chain in chains:
         net = port_net.get(f"scan_in[{chain}]")
         length = 0
         seen = set()
@@ -259,7 +268,8 @@ def check_lane(check, design, settings, sizes):
     check.expect(supply and all(shape[0] == "M6" for shape in supply), "supply pins are not all on M6")
 
     check_layers(check, design, settings, "tofd_lane")
-    check_chains(check, design, LANE_SCAN_CHAINS, 0)
+    check_settings_chains(check, settings, LANE_SCAN_CHAINS)
+    check_chains(check, design, sorted(sum(LANE_SCAN_CHAINS.values(), [])))
 
 
 def check_top(check, design, settings, sizes):
@@ -316,7 +326,8 @@ def check_top(check, design, settings, sizes):
             check.expect(edge == "north", f"pin {name} on the {edge} edge, not north")
 
     check_layers(check, design, settings, "tofd_top")
-    check_chains(check, design, TOP_SCAN_CHAINS, 0)
+    check_settings_chains(check, settings, TOP_SCAN_CHAINS)
+    check_chains(check, design, sorted(sum(TOP_SCAN_CHAINS.values(), [])))
 
 
 def main():

@@ -16,10 +16,18 @@ name = "shift"
 sdc = ["constraints/tofd_lane_shift.sdc"]
 
 # Port budgets: the top's, less the top's wiring
+# The PHY launches on the clock at its own pin, our lane_rclk port.
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]
 input_ns = [0.0, 1.43]             # 1.4 ns at the top pin, 30 ps of top buffer and wire
+against = "pin"
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 2.53]             # the tester's 2.5 ns at the top pin, 30 ps as above
+against = "pin"
 
 [[timing.port]]
 name = "res_*"

@@ -24,7 +24,40 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.1]
 
-# In shift the functional ports carry nothing and are timed on scan_clk.
+# In shift the functional inputs carry nothing until the capture cycle.
+# The tester changes them 2.5 ns after the rising edge of scan_clk at the
+# pin, 1.5 to 2.5 ns after the mean arrival at the registers.
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [1.5, 2.5]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["shift"]
+input_ns = [1.5, 2.5]
+
+[[timing.port]]
+name = "ring_req_valid"
+modes = ["shift"]
+input_ns = [1.5, 2.5]
+
+[[timing.port]]
+name = "ring_req_write"
+modes = ["shift"]
+input_ns = [1.5, 2.5]
+
+[[timing.port]]
+name = "ring_req_addr*"
+modes = ["shift"]
+input_ns = [1.5, 2.5]
+
+[[timing.port]]
+name = "ring_req_wdata*"
+modes = ["shift"]
+input_ns = [1.5, 2.5]
+
+# The other ports in shift are timed on scan_clk with the test budget.
 [[timing.port]]
 name = "*"
 modes = ["shift"]

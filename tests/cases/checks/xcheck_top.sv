@@ -24,8 +24,8 @@ module tofd_top (
   input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [33:0]  scan_in,
-  output logic [33:0]  scan_out
+  input  logic [36:0]  scan_in,
+  output logic [36:0]  scan_out
 );
 
   logic ready;
