@@ -15,6 +15,24 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[tool_options repair_design]
+
+# Logic behind the test ports
+# Both modes hold scan_mode and scan_en constant, so the nets behind their
+# port buffers carry no slew and the repair above passes over them, though
+# both switch in test: a scan_mode inverter with seven loads reached 437 ps
+# at SS. We repair once more with both free, then read the modes again.
+set modes func
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+  lappend modes shift
+}
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set_mode func
+repair_design -slew_margin 10 {*}[tool_options repair_design]
+read_constraints
+
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists global_route_hold] || $global_route_hold} {
   repair_hold
