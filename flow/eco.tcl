@@ -154,6 +154,35 @@ proc late_only_room {end} {
 # path does not pass and nearest the end, the slowest of the list that
 # every late path through the pin can take. Where none fits, the late path
 # is made faster on its own cells and the search is made again.
+# A hold buffer on the early path, swapped for the slowest cell of
+# eco_slower_cells beyond its own that keeps the setup target, where a whole
+# new buffer would cost too much setup
+proc slower_hold_cell {end} {
+  foreach point [lreverse [get_property [worst_path $end min] points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {![removable $inst]} {
+      continue
+    }
+    set cell [get_property [get_lib_cells -of_objects $inst] name]
+    set index [lsearch -exact $::eco_slower_cells $cell]
+    if {$index < 0} {
+      continue
+    }
+    foreach slower [lreverse [lrange $::eco_slower_cells [expr {$index + 1}] end]] {
+      replace_cell $inst $slower
+      if {[get_property [get_pins [get_full_name $inst]/Y] slack_max] >= $::eco_setup_target} {
+        return 1
+      }
+    }
+    replace_cell $inst $cell
+  }
+  return 0
+}
+
 proc mend_hold {end} {
   set added 0
   set swaps 0
@@ -195,6 +224,9 @@ proc mend_hold {end} {
     }
     if {$kept ne ""} {
       incr added
+    } elseif {$swaps < $::eco_swaps_per_end && [slower_hold_cell $end]} {
+      incr swaps
+      incr ::eco_swaps
     } elseif {$swaps < $::eco_swaps_per_end && [late_only_room $end]} {
       incr swaps
       incr ::eco_swaps

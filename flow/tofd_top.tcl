@@ -189,11 +189,19 @@ set routed_hold_missed_only 1
 # both trees are counted. The ECO takes such pads out and pads the early
 # paths on their own branches. A buffer adds about 25 ps at SS and 12 ps at
 # FF in RVT, less in LVT and SLVT.
-set eco_setup_target 4
+# The ECO keeps 1 ps of setup at every end it pads: the routed flow reads
+# setup 1 to 4 ps below sign-off (+5.6 against +6.7 ps at the top, +48.1
+# against +52.2 ps in the lane), so that stays met there.
+set eco_setup_target 1
 set eco_hold_target $hold_margin
 set eco_hold_scenes {slow fast shift_slow shift_fast}
 set eco_removable {hold* eco_hold_*}
 set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# Where a new buffer costs too much setup, a hold buffer of the early path
+# becomes a slower one of these, in order of their delay at FF into a short
+# hop: 20, 23, 28, 30, 36 and 45 ps.
+set eco_slower_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx4_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_buffers_per_end 6
 set eco_swaps_per_end 4
 set eco_rounds 3
