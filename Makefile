@@ -254,7 +254,8 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 # A level that fails does not stop the next one from being judged. Give
 # SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-# The lane is judged while the top is built on its views.
+# The lane is judged while the top is built on its views, and the project's
+# checks run beside the top's sign-off, which reads only the built layouts.
 signoff:
 	rm -rf $(BUILD)/tofd_lane $(BUILD)/tofd_top
 	$(MAKE) lane lane-views
@@ -264,8 +265,10 @@ signoff:
 	$(MAKE) top || status=1; \
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff/tofd_lane.log; \
+	$(MAKE) -k checks > $(BUILD)/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/tofd_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tofd_top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/checks.log; \
 	exit $$status
 
 # Continuous integration: each step prints CI PASS or CI FAIL with its name.
