@@ -196,12 +196,14 @@ test-check-floorplan:
 test-recovery-arcs:
 	$(PYTHON) -m pytest -q tests/test_recovery_arcs.py
 
-# Placed timing at the slow corner must be within 5% of the core period
+# Placed timing at the slow corner must be within 5% of the core period in
+# every path group but the PHY port's, whose budget counts on the lane
+# clock's tree (flow/place.tcl)
 SLACK_LIMIT_PS := -33.35
 check-slack: $(BUILD)/tofd_lane/place.def $(BUILD)/tofd_top/place.def
 	@for level in $(LEVELS); do \
-	  awk -v level=$$level -v limit=$(SLACK_LIMIT_PS) '/worst slack max/ { print level ": worst setup slack " $$4 " ps"; exit ($$4 < limit) }' \
-	    $(BUILD)/$$level/reports/place_wns.txt || exit 1; \
+	  $(PYTHON) scripts/placed_slack.py --level $$level --limit $(SLACK_LIMIT_PS) --except phy_port \
+	    $(BUILD)/$$level/reports/place_slack_groups.txt || exit 1; \
 	done
 
 # Sign-off's early checks on the placed layouts

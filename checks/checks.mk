@@ -265,7 +265,7 @@ define expect_failure
 	@echo "$(1): fails on its bad input"
 endef
 
-TEST_CHECKS := xcheck scan gray gray-doc ppm-tables views flat-timing slvt m6-abstract m6-routed m6-trial
+TEST_CHECKS := xcheck scan gray gray-doc ppm-tables views flat-timing slvt placed-slack m6-abstract m6-routed m6-trial
 .PHONY: test-checks $(addprefix test-check-,$(TEST_CHECKS))
 test-checks: $(addprefix test-check-,$(TEST_CHECKS))
 
@@ -314,6 +314,9 @@ test-check-flat-timing:
 
 test-check-slvt:
 	$(call expect_failure,$@,$(PYTHON) checks/slvt_share.py --def $(CHECK_CASES)/slvt_lane.def --level tofd_lane,SLVT 50.00% of cells)
+
+test-check-placed-slack:
+	$(call expect_failure,$@,$(PYTHON) scripts/placed_slack.py --level tofd_lane --limit $(SLACK_LIMIT_PS) --except phy_port $(CHECK_CASES)/place_slack_groups.txt,core_clk: worst setup slack -40.0 ps)
 
 test-check-m6-abstract:
 	$(call expect_failure,$@,$(PYTHON) checks/m6_bands.py lef --lef $(CHECK_CASES)/m6_lane.lef,OBS M6)

@@ -54,3 +54,10 @@ report_cell_usage > $reports/place_cells.txt
 
 save_stage
 write_def $results/place.def
+
+# Worst slack by path group. The PHY port's paths count on the lane clock's
+# tree, which the falling edge reaches at the PHY registers a tree later
+# than at the pin, and placement has no tree yet, so they get a group of
+# their own.
+group_path -name phy_port -from [get_ports -quiet {phy_data[*] phy_type[*]}]
+report_checks -path_delay max -format slack_only > $reports/place_slack_groups.txt
