@@ -25,7 +25,36 @@ if {$::env(CHECK_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_parasitics
-read_sdc $::env(CHECK_SDC)
+
+# Port budgets as the top reads them
+# The SDC counts each port budget from the mean clock arrival at the top's
+# registers, which sign-off measures with the lanes as blocks, whose
+# registers do not count: a lane clock's PHY budget then counts from the
+# port. Flat, the lanes' registers are cells of the netlist, so the measure
+# here leaves out every register inside a block instance (a name with a
+# '/'). The SDC's own line that loads the helper is dropped, since loading
+# it again would undo that.
+source /opt/signoff/sdc.tcl
+rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+    dict for {pin corners} $pins {
+      if {[string first / [sta::get_full_name [$pin instance]]] < 0} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+set handle [open $::env(CHECK_SDC)]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*source\s+/opt/signoff/sdc\.tcl\s*$}]
+close $handle
+set top_sdc $::env(CHECK_OUTPUT).sdc
+set handle [open $top_sdc w]
+puts $handle [join $lines "\n"]
+close $handle
+read_sdc $top_sdc
 if {$::env(CHECK_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
