@@ -47,13 +47,11 @@ foreach {check delay} {setup max hold min} {
 # Every register cell takes the rising edge at its clock pin. Those on the
 # clock's rising edge are in the report's rise-to-rise section, and those on
 # its falling edge, which sit behind a clock inverter (the lanes' PHY
-# registers), in the fall-to-rise section. The other two sections hold the
-# edges that the registers do not use.
+# registers), in the fall-to-rise section, which is read wherever the report
+# has it. The other two sections hold the edges that the registers do not
+# use.
 proc latency_range {clock} {
   set sections {{rise rise}}
-  if {[llength [all_registers -fall_clock $clock]]} {
-    lappend sections {fall rise}
-  }
   with_output_to_variable text [list report_clock_latency -clocks $clock -digits 3]
   set low {}
   set high {}
@@ -62,7 +60,7 @@ proc latency_range {clock} {
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
       set section [list $from $to]
-    } elseif {$section in $sections && [regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
+    } elseif {($section in $sections || $section eq {fall rise}) && [regexp {^\s*(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
       lappend low $early
       lappend high $late
       lappend found $section
