@@ -16,9 +16,9 @@ estimates.
 Outline and pins
 ================
 
-The die is 666.468 x 274.860 um. The eight lanes stand in a row along the
-south edge, ``u_lane0`` in the west, each 71.496 x 140.940 um, with 8.1 um
-channels and 18.9 um side margins. Lane i starts about 18.9 + 79.60 i um from
+The die is 667.332 x 275.130 um. The eight lanes stand in a row along the
+south edge, ``u_lane0`` in the west, each 71.604 x 141.210 um, with 8.1 um
+channels and 18.9 um side margins. Lane i starts about 18.9 + 79.70 i um from
 the west edge (the flow rounds it to a 0.432 um grid). The top routes signals
 on M2 to M7, and M8 and M9 carry power.
 
@@ -136,19 +136,19 @@ lane pin. The drop of the package and bumps is the SoC's and is not included.
      - Run
    * - ``tofd_lane``
      - 1%
-     - 0.74%
-     - 0.69%
-     - *Reset views pass: recovery checks in both modes*
+     - 0.78%
+     - 0.81%
+     - *Hold recovery*
    * - ``tofd_top``
      - 2%
-     - 1.56%, estimate
-     - 1.48%, estimate
-     - *Reset views pass: recovery checks in both modes*
+     - 1.67%, estimate
+     - 1.50%, estimate
+     - *Hold recovery*
 
-The top's worst point is at calibration SRAM 2. The SRAMs count 3 mW
+The top's worst point is at calibration SRAM 0. The SRAMs count 3 mW
 (256x128) and 2 mW (256x64) each. At the bench workload's activity at TT,
-sign-off reports 86.8 mW for the top, an estimate since it includes the
-SRAMs, and 3.49 mW for the lane alone, in the same run.
+sign-off reports 89.0 mW for the top, an estimate since it includes the
+SRAMs, and 3.81 mW for the lane alone, in the same run.
 
 Clocks
 ======
@@ -178,7 +178,7 @@ Each clock path has one clock mux, which selects ``scan_clk`` while
 ``scan_mode`` is 1. There are no generated clocks.
 
 The insertion delays below are from the flat timing of both routed levels in
-the run *Reset views pass: recovery checks in both modes*.
+the run *Hold recovery*.
 
 .. list-table::
    :header-rows: 1
@@ -188,22 +188,22 @@ the run *Reset views pass: recovery checks in both modes*.
      - Skew
      - Limits
    * - ``core_clk``, top pin to every register of both levels
-     - at most 574.8 ps at SS, 345.7 ps at FF
-     - 96.8 ps at SS, 49.9 ps at FF
+     - at most 597.1 ps at SS, 368.9 ps at FF
+     - 116.6 ps at SS, 69.6 ps at FF
      - 650 ps, 120 ps
    * - ``lane_rclk[i]``, lane port to its registers
-     - at most 328.4 ps at SS
-     - 36.1 ps
+     - at most 311.9 ps at SS
+     - 35.2 ps
      - 380 ps, 60 ps
 
 The SoC must match two figures. The AXI and ring budgets below count from
 the top's register nearest the mean ``core_clk`` arrival of the top's own
 registers, about 553 ps after the pin at SS with late derates on the
-layouts of 66ece12 (on those of fbd7081, ``core_clk`` reaches the registers of both
-levels between 478.0 and 574.8 ps). A buffer behind the core clock mux holds the top's
-registers at the lanes' mean arrival, and flat timing of both levels meets
-the AXI budgets with 8.9 ps of setup slack at SS (run *Reset views pass:
-recovery checks in both modes*). The SoC's registers on
+layouts of 66ece12 (on those of release 1.1, ``core_clk`` reaches the
+registers of both levels between 480.5 and 597.1 ps). A buffer behind the
+core clock mux holds the top's registers at the lanes' mean arrival, and
+flat timing of both levels meets the AXI budgets with 2.4 ps of setup slack
+at SS (run *Hold recovery*). The SoC's registers on
 the AXI link must therefore be clocked close to that arrival, or the
 difference comes out of the 333 ps. The PHY budget counts from the edge of
 ``lane_rclk[i]`` at the top's pin, on which the PHY launches: its word must

@@ -110,8 +110,8 @@ adds by 57.4 us, and the second drops by 30.7 us.
 Netlists
 ========
 
-The netlist runs used the release 1.0 layouts of commit 72b92c0 (tag
-``v1.0``), whose final DEFs have the SHA-256 digests 7f77e3da5f5e (lane)
+The netlist runs used the release 1.0 layouts of commit 72b92c0, whose
+final DEFs have the SHA-256 digests 7f77e3da5f5e (lane)
 and cf47ba8ccce4 (top) listed in *Gray-coded pointer buses*. They ran in
 four states from an unknown start, with the kit's cell models and the
 project's LVT and SLVT wrappers, which give every flop 50 ps from clock to
@@ -128,6 +128,11 @@ are, so that it ran no stage of the flow::
 Final views copied into such a folder later make it write the netlists
 again and redo the netlist runs. In a build folder that holds the whole
 flow, ``make ppm-runs`` alone does the same.
+
+``make ppm-runs`` ran again on the routed netlists of release 1.1 (commit
+2496712, the run *Hold recovery*), whose lanes capture the PHY word on the
+falling edge. All six runs passed, and the generated tables came out
+unchanged: the same fills, SKP adds and drops and deskew levels.
 
 Results
 =======

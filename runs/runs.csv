@@ -21,3 +21,7 @@ reset-views,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,res
 reset-views,tofd_top,final,34893,13003,66387.866,,98291,55,5.63,0.00,5.05,0,0,lanes' scan_clk arcs move timing-driven placement; 15953 hold buffers; flow unconstrained list empty in both modes; make signoff on a clean clone of fbd7081: SIGNOFF PASS
 tool-options,tofd_lane,final,36302,9194,5434.432,,6570,68,34.98,0.00,9.40,0,0,tool-only options through a hook; final DEF byte-identical to fbd7081; make signoff on a clean clone of 72b92c0: SIGNOFF PASS; --release: SIGNOFF PASS
 tool-options,tofd_top,final,34893,13003,66387.866,,98291,55,5.63,0.00,5.05,0,0,tool-only options through a hook; final DEF SPEF and netlist byte-identical to fbd7081; make signoff on a clean clone of 72b92c0: SIGNOFF PASS; --release: SIGNOFF PASS
+hold-recovery,tofd_lane,place,36481,9229,5449.202,4.9,6302,65,-36.24,-1264.11,,,,PHY registers on the falling edge; the PHY port's group at -36.2 ps with ideal clocks counts on the lane tree; every other group meets the placed limit
+hold-recovery,tofd_top,place,35174,13003,65936.469,3.0,96847,54,33.67,0.00,,,,top core chain in four; shift inputs on the tester's timing
+hold-recovery,tofd_lane,final,36481,9229,5449.202,4.9,6510,67,48.06,0.00,9.57,0,0,951 hold buffers (HB cells); hold margin 10 ps and none on global routes; chains by leaf; make signoff on a clean clone of 2496712: SIGNOFF PASS
+hold-recovery,tofd_top,final,35174,13003,65936.469,3.0,97459,54,1.44,0.00,3.03,0,0,3076 hold buffers (15953 before); margin 3 ps; ECO swaps hold cells at spare_valid; make signoff on a clean clone of 2496712: SIGNOFF PASS; flat timing passes once the check reads budgets from the top's registers
