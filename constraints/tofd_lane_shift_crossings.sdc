@@ -1,7 +1,6 @@
 # tofd_lane clock-domain crossings, scan shift mode
 
-# Synchronizers
-# While the chains shift, every flop takes SI, so the synchronizers' first
-# stages capture nothing at D. Their D pins keep the functional mode's
-# bound; a hold check here would only pad the crossings with buffers.
-set_false_path -hold -to [get_pins {*.meta*/D}]
+# The shift mode also stands for the capture cycle, in which the Gray
+# registers, the lane-ready flag and the bridge toggles feed their
+# synchronizers' first stages on scan_clk. Those D pins are therefore timed
+# for hold like every other, and this mode has no crossing exception.

@@ -49,7 +49,5 @@ set_max_delay 667 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n 
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n lane_rst_n[*]}]
 
 # Synchronizers
-# While the chains shift, every flop takes SI, so the synchronizers' first
-# stages capture nothing at D. Their D pins keep the functional mode's
-# bound; a hold check here would only pad the crossings with buffers.
-set_false_path -hold -to [get_pins {*.meta*/D}]
+# The shift mode also stands for the capture cycle, so the synchronizers'
+# first stages are timed for hold on scan_clk like every other D pin.
