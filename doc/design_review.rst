@@ -195,8 +195,9 @@ cases.
        since the running lanes had already passed the MARK it needed.
      - serious
      - While a rejoining lane is waited for, the running lanes are held at
-       their next MARK. All are released together when it shows its MARK,
-       or after W ticks, or before a running lane's buffer fills.
+       their next MARK. All are released together when it shows its MARK.
+       If W ticks pass first, or a running lane's buffer nears full, every
+       lane hunts, so the words held meanwhile never stay as latency.
      - ``ppm_zero`` (a lane at 24 words of skew reset and rejoining while the
        others run); ``lane_reset``
    * - S5
@@ -290,12 +291,6 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
    * - Case
      - Severity
      - Status
-   * - The merge is a whole frame behind (AXI ready held low across a MARK)
-       while a lane joins. The joining lane's first token then pairs with the
-       other lanes' previous token, so its first frame's results go out one
-       frame early.
-     - moderate
-     - open; no bench case yet
    * - A running lane that loses a MARK to corruption stays one frame behind
        the others until a deskew error makes all lanes hunt again.
      - moderate

@@ -1073,15 +1073,16 @@ def pile_spot(slot, spot, bin_index, events):
 
 
 def case_rejoin_hold():
-    """A rejoin held until the earliest lane nears full, then traffic at that depth.
+    """A rejoin held until the earliest lane nears full, then a hunt of every lane.
 
     Lane 0 is the only lane without skew, so it holds the running lanes' skew
     of 24 words. Lane 3 resets in frame 1 and rejoins with its frame 2 MARK
-    lost, so the running lanes hold at that MARK until lane 0 reaches 44 words,
-    and lane 3 misses once and joins at frame 3. Lane 0 then runs with 44 words
-    held, which brings its write pointer within four entries of its read
-    pointer, and carries spots at every group edge of one engine and two
-    saturating piles on another. Lane 7 saturates a bin too.
+    lost, so the running lanes hold at that MARK until lane 0 reaches 44 words.
+    Every lane then hunts and lane 3 misses once. Frame 2 is lost on all of
+    them, although the running lanes carry spots in it, and the eight lanes
+    align at the frame 3 MARK at their natural latency. Lane 0 then carries
+    spots at every group edge of one engine and two saturating piles on
+    another. Lane 7 saturates a bin too.
     """
     case = Case("rejoin_hold", 1010, skews=[0, 24, 14, 24, 20, 17, 24, 22], ready_pct=80)
     rng = case.rng
@@ -1097,6 +1098,8 @@ def case_rejoin_hold():
                           pixels=4)
     case.reset_lane(rejoin, case.frame_offset(1, 40), 200_000, 3, uncertain_until=3)
     case.corrupt_mark(rejoin, 2, (m.IDLE, 0))
+    for lane in range(m.LANES):
+        case.lane_down(lane, case.frame_start[2], 3, reset=False)
     case.desk_errors = (1, 1)
     case.full_lanes = 1 << 0
 
@@ -1126,6 +1129,121 @@ def case_rejoin_hold():
     return case
 
 
+def case_core_reset_eb():
+    """Four core resets with every lane clock running, then the elastic buffers' fill range.
+
+    Each reset falls 85 words into a frame, the frame after it is lost and
+    the next two carry spots. The lowest and highest write fill are cleared
+    only by a lane reset, so the final read covers all four resets: a fill
+    taken while the write side was held in reset shows as a range outside 4
+    to 16.
+    """
+    resets = 4
+    period = 4
+    case = Case("core_reset_eb", 1414, skews=[9, 21, 0, 14, 24, 5, 17, 11], ready_pct=80,
+                flags=FLAG_ELASTIC | FLAG_RESULT_COUNT)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    case.layout([125] * (2 + resets * period + 1))
+    targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
+    reset_frames = [2 + period * index for index in range(resets)]
+    traffic = {0, 1} | {frame + offset for frame in reset_frames for offset in (2, 3)}
+    for frame in sorted(traffic):
+        for lane in range(m.LANES):
+            tracked_frame(case, lane, frame, targets[lane], pixels=3, event_packets=(1, 1),
+                          event_words=(1, 3))
+
+    # Lengths from the minimum to 184 ns, released at several phases of the tick
+    lengths = [64_000, 104_000, 144_000, 184_000]
+    offsets = [0, 1667, 3333, 2500]
+    for frame, length, offset in zip(reset_frames, lengths, offsets):
+        case.reset_core(case.frame_offset(frame, 85), length, frame + 2, offset_ps=offset)
+    case.desk_errors = (0, 1)
+    case.check_word = case.frame_start[-1] + 60
+    return case
+
+
+def case_rejoin_backpressure(reset=True):
+    """A lane reset and rejoined while the merge lags frames behind under back-pressure.
+
+    m_axis_tready goes low at the start of frame 2, and frames 2 to 4 carry
+    two spots a lane, more beats than the path behind the merge holds, so the
+    merge stops in frame 3 or 4. Lane 3 resets 1.2 us into the stall and
+    rejoins at a MARK several frames ahead of the merge. The later frames of
+    the stall carry no spots, since a result that finds a token waiting is
+    dropped. Ready returns 2.5 us after the reset, the merge catches up
+    within a frame, and from frame 15 every lane carries spots again, lane 3
+    too, each in the frame of its CLOSE.
+    """
+    case = Case("rejoin_backpressure", 1313, skews=[6, 19, 2, 13, 24, 0, 16, 9], ready_pct=75,
+                flags=FLAG_RESULT_COUNT)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    frames = 19
+    case.layout([80] * frames)
+    targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
+    rejoin = 3
+    stall = range(2, 5)
+    after = 15
+    for frame in list(range(0, 5)) + list(range(after, frames)):
+        for lane in range(m.LANES):
+            if lane == rejoin and frame == 4:
+                continue
+            tracked_frame(case, lane, frame, targets[lane] if frame in stall else targets[lane][:1],
+                          pixels=2, event_packets=(1, 1), event_words=(1, 2))
+
+    # The stall, and the reset 1.3 us into it, across the arrival of the
+    # frame 6 MARK at lane 3, which therefore joins at frame 7 at the earliest
+    start = case.frame_start[2]
+    case.event(start, ACTION_READY_HOLD, 0, 5_700)
+    reset_at = case.frame_start[6] + case.skews[rejoin] - 10
+    if reset:
+        case.reset_lane(rejoin, reset_at, 100_000, 7, offset_ps=1333, uncertain_until=after)
+    case.check_in_last_frame()
+    return case
+
+
+def case_stop_rejoin(lanes=(2, 5, 7), gaps_ns=(100, 200, 300)):
+    """Lane clocks stopped while running, then reset while stopped, in turn on three lanes.
+
+    In each sequence the lane's clock stops, its reset follows 100 to 300 ns
+    later, the clock starts again 200 ns into the reset and the reset ends
+    100 ns after that. The stop holds the running lanes back, so every lane
+    hunts. The frames from the stop until the lane is sure to have joined
+    carry no spots, and the lane must join within them. The sequences come
+    6 us apart, and the last one 6 us before the end, when every lane must be
+    in the up set.
+    """
+    period = 15
+    case = Case("stop_rejoin", 1212, skews=[11, 0, 17, 6, 24, 3, 20, 14], ready_pct=80)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    first = 2
+    frames = first + period * len(lanes) + 1
+    case.layout([100] * frames)
+    targets = [lane_targets(rng, lane, 1) for lane in range(m.LANES)]
+    quiet = set()
+    for index in range(len(lanes)):
+        quiet |= set(range(first + period * index, first + period * index + 5))
+    for frame in range(frames):
+        if frame not in quiet:
+            for lane in range(m.LANES):
+                tracked_frame(case, lane, frame, targets[lane], pixels=2, event_packets=(1, 1),
+                              event_words=(1, 2))
+
+    for index, (lane, gap_ns) in enumerate(zip(lanes, gaps_ns)):
+        frame = first + period * index
+        stop = case.frame_offset(frame, 40)
+        case.event(stop, ACTION_CLOCK_STOP, lane, (gap_ns + 200) * 1000)
+        case.event(stop + gap_ns * 1000 // WORD_PS, ACTION_LANE_RESET, lane, 300_000)
+        for other in range(m.LANES):
+            case.lane_down(other, case.frame_start[frame], frame + 5, reset=other == lane)
+        case.check_crc[lane] = False
+    case.desk_errors = (0, 2 * len(lanes))
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1139,6 +1257,9 @@ CASES = {
     "clock_stop": case_clock_stop,
     "r7_window": case_r7_window,
     "rejoin_hold": case_rejoin_hold,
+    "core_reset_eb": case_core_reset_eb,
+    "rejoin_backpressure": case_rejoin_backpressure,
+    "stop_rejoin": case_stop_rejoin,
 }
 
 

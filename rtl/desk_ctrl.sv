@@ -5,6 +5,8 @@
 // all of them show a MARK, within a window that excludes a lane missing twice.
 // Running lanes are popped together whenever all of them hold a word, and a
 // lane that comes up later joins at their next MARK, which they hold for it.
+// Whenever the running lanes have been held back without a join, every up
+// lane hunts, so the words they piled up never stay as latency.
 module desk_ctrl
   import tofd_pkg::*;
 (
@@ -15,12 +17,15 @@ module desk_ctrl
   input  logic [LANES-1:0]                    desk_mark,
   input  logic [LANES-1:0]                    desk_error,
   input  logic [LANES-1:0][DESK_LEVEL_W-1:0]  desk_level,
+  input  logic [LANES-1:0]                    join_blocked,
 
   output logic [LANES-1:0]                    desk_tick,
   output logic [LANES-1:0]                    desk_pop,
   output logic [LANES-1:0]                    desk_hunt,
 
-  output logic [LANES-1:0]                    running,
+  output logic                                mark_event,
+  output logic [LANES-1:0]                    mark_lanes,
+
   output logic [LANES-1:0]                    up_set,
   output logic                                aligned,
   output logic                                hunt_failed
@@ -40,6 +45,15 @@ module desk_ctrl
   localparam int SETTLE_TICKS = DESK_WINDOW + 8;
   localparam int SETTLE_W = $clog2(SETTLE_TICKS + 1);
 
+  // An empty running lane holds the others back for two or three ticks at a
+  // SKP group. For longer it has stopped.
+  localparam int STALL_TICKS = DESK_STALL;
+  localparam int STALL_W = $clog2(STALL_TICKS + 1);
+
+  // A pop reaches the deskew buffer in the fourth cycle after its tick, and
+  // that cycle's lane-ready flag is back in status_up two cycles later.
+  localparam int CONFIRM_DELAY = 5;
+
   // Status registered next to each lane
   logic [LANES-1:0] status_up;
   logic [LANES-1:0] status_mark;
@@ -52,6 +66,7 @@ module desk_ctrl
   logic               tick;
 
   // Lane sets
+  logic [LANES-1:0]               running;
   logic [LANES-1:0]               excluded;
   logic [LANES-1:0]               missed;
   logic [LANES-1:0][SETTLE_W-1:0] up_ticks;
@@ -83,6 +98,7 @@ module desk_ctrl
   logic run_mark;
   logic run_held;
   logic run_near_full;
+  logic run_stalled;
   logic join_any_marked;
 
   // Decision
@@ -95,6 +111,11 @@ module desk_ctrl
   logic             window_keep;
   logic             release_start;
   logic             release_keep;
+
+  // Stall and popped MARKs
+  logic [STALL_W-1:0]                 stall_ticks;
+  logic                               stall_over;
+  logic [CONFIRM_DELAY-1:0][LANES-1:0] marks_sent;
 
   // Registered decision, then once more next to each lane
   logic             tick_sent;
@@ -136,7 +157,8 @@ module desk_ctrl
   // Lane sets
   // A lane with a sticky error is not taken as showing its MARK; it is
   // hunted, which clears the error, before it may join.
-  assign up = status_up & ~excluded;
+  // A lane the merge cannot take a new stint from waits outside the up set.
+  assign up = status_up & ~excluded & ~(join_blocked & ~running);
   assign staying = running & up;
   assign joining = up & ~running;
   assign marked = status_mark & ~status_error;
@@ -156,6 +178,8 @@ module desk_ctrl
   assign run_mark = |(staying & status_mark);
   assign run_held = run_mark & run_data;
   assign run_near_full = |(staying & status_near_full);
+  assign run_stalled = !run_data && (staying & status_data) != '0;
+  assign stall_over = run_stalled && stall_ticks == STALL_W'(STALL_TICKS - 1);
   assign join_any_marked = |(joining & marked);
 
   assign window_over = age == AGE_W'(DESK_WINDOW);
@@ -190,8 +214,8 @@ module desk_ctrl
     release_start = 1'b0;
     release_keep = 1'b0;
 
-    if (run_error) begin
-      // A running lane lost a word, so everybody hunts again
+    if (run_error || stall_over) begin
+      // A running lane lost a word or stopped, so everybody hunts again
       hunt_now = up;
       running_next = '0;
     end else if (staying == '0) begin
@@ -238,11 +262,11 @@ module desk_ctrl
           // The earliest running lane already holds the running lanes' skew,
           // so a hold for a lane that never shows its MARK must end before
           // that lane's buffer fills, which the window alone does not ensure.
-          pop_now = staying | (awaited & marked);
-          running_next = staying | (awaited & marked);
+          // The words held meanwhile would stay as latency, so all hunt.
+          hunt_now = up;
+          running_next = '0;
           found_now = awaited & marked;
           missing_now = awaited & ~marked;
-          hunt_now = awaited & ~marked;
           fail_now = 1'b1;
         end else begin
           window_keep = 1'b1;
@@ -264,6 +288,18 @@ module desk_ctrl
   end
 
   // State, updated on ticks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_ticks <= '0;
+    end else if (tick) begin
+      if (run_stalled && !stall_over && !run_error) begin
+        stall_ticks <= stall_ticks + 1'b1;
+      end else begin
+        stall_ticks <= '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= '0;
@@ -328,6 +364,20 @@ module desk_ctrl
       hunt_failed <= tick & fail_now;
     end
   end
+
+  // Popped MARKs
+  // The merge counts on one token for each MARK a lane really popped, which
+  // it did if its lane-ready flag was still up when the pop arrived.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marks_sent <= '0;
+    end else begin
+      marks_sent <= {marks_sent[CONFIRM_DELAY-2:0], tick ? pop_now & status_mark : LANES'(0)};
+    end
+  end
+
+  assign mark_lanes = marks_sent[CONFIRM_DELAY-1] & status_up;
+  assign mark_event = mark_lanes != '0;
 
   // Output registers next to each lane
   always_ff @(posedge clk) begin

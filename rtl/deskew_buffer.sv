@@ -4,6 +4,8 @@
 // entries. While the lane is not aligned the buffer discards every head word
 // that is not a MARK, one a cycle, and holds at a MARK. The top pops all lanes
 // together with desk_pop on a desk_tick, and popping a MARK aligns the lane.
+// desk_hunt and a push that finds the buffer full empty it, so the lane
+// aligns again only at a MARK that arrives afterwards.
 module deskew_buffer
   import tofd_pkg::*;
 (
@@ -45,6 +47,7 @@ module deskew_buffer
   logic                    pop_error;
   logic                    discard;
   logic                    remove;
+  logic                    flush;
 
   // The buffer empties while the lane is not ready
   assign clear_n = rst_n & lane_ready;
@@ -65,14 +68,15 @@ module deskew_buffer
   assign empty = level == '0;
   assign head_mark = !empty && (entry_mark & rd_select) != '0;
 
-  // Hunting discards non-MARK words, and desk_hunt releases a held MARK
+  // Hunting discards non-MARK words
   assign push = push_valid && push_word[34:32] != TYPE_SKP;
   assign write = push && level != FULL;
   assign push_error = push && level == FULL;
   assign pop = desk_tick && desk_pop && !desk_hunt;
   assign pop_error = pop && empty;
-  assign discard = !aligned && !empty && !pop && (desk_hunt ? head_mark : !head_mark);
+  assign discard = !aligned && !empty && !pop && !head_mark;
   assign remove = (pop && !empty) || discard;
+  assign flush = desk_hunt || push_error;
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
@@ -86,13 +90,19 @@ module deskew_buffer
       if (write) begin
         wr_ptr <= wr_ptr == LAST ? '0 : wr_ptr + 1'b1;
       end
-      if (remove) begin
-        rd_select <= {rd_select[DESK_DEPTH-2:0], rd_select[DESK_DEPTH-1]};
-      end
-      if (write && !remove) begin
-        level <= level + 1'b1;
-      end else if (remove && !write) begin
-        level <= level - 1'b1;
+      // A word written in the flush cycle arrived after it and stays
+      if (flush) begin
+        rd_select <= DESK_DEPTH'(1) << wr_ptr;
+        level <= DESK_LEVEL_W'(write);
+      end else begin
+        if (remove) begin
+          rd_select <= {rd_select[DESK_DEPTH-2:0], rd_select[DESK_DEPTH-1]};
+        end
+        if (write && !remove) begin
+          level <= level + 1'b1;
+        end else if (remove && !write) begin
+          level <= level - 1'b1;
+        end
       end
       if (desk_hunt || push_error || pop_error) begin
         aligned <= 1'b0;

@@ -144,10 +144,12 @@ module elastic_buffer
       if (lost) begin
         overflow <= 1'b1;
       end
-      if (armed && wr_fill < fill_min) begin
+      // The read pointer may already show the core's reset while armed is
+      // still set, so a fill is recorded only with the write side running.
+      if (write_rst_n && armed && wr_fill < fill_min) begin
         fill_min <= wr_fill;
       end
-      if (armed && wr_fill > fill_max) begin
+      if (write_rst_n && armed && wr_fill > fill_max) begin
         fill_max <= wr_fill;
       end
     end
@@ -199,7 +201,7 @@ module elastic_buffer
   assign read = desk_tick && started && rd_fill != '0;
   assign add = read && head_skp && !added_in_group && rd_fill < EB_PTR_W'(EB_ADD_BELOW);
   assign advance = read && !add;
-  assign empty_tick = desk_tick && started && rd_fill == '0;
+  assign empty_tick = desk_tick && started && read_rst_n && rd_fill == '0;
 
   always_ff @(posedge rd_clk) begin
     if (!read_rst_n) begin
@@ -237,12 +239,14 @@ module elastic_buffer
   end
 
   // Core-side status, cleared by the core reset only
+  // As on the write side, nothing is recorded while the read side is held
+  // in reset, in whose first cycle started is still set.
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       skp_adds <= '0;
       underflow <= 1'b0;
     end else begin
-      if (add && skp_adds != 16'hFFFF) begin
+      if (read_rst_n && add && skp_adds != 16'hFFFF) begin
         skp_adds <= skp_adds + 16'd1;
       end
       if (empty_tick) begin

@@ -3,9 +3,12 @@
 // Each lane's results land in its own receive FIFO at the lane's north edge.
 // The merge grants one lane a cycle, round robin, among the lanes whose FIFO
 // head is a result. A token at a head means that lane has finished the frame.
-// Once every lane that is running or still holds entries shows a token, all
-// tokens are popped together and one end-of-frame mark follows the frame's
-// last result down the pipeline, so frames never mix.
+// desk_ctrl reports which lanes popped each MARK, and we keep for every lane
+// the stints of consecutive MARKs it popped. Once every lane that popped the
+// MARK ending the frame we serve shows its token, and no other lane shows a
+// result, those tokens are popped together and one end-of-frame mark follows
+// the frame's last result down the pipeline, so frames never mix, however
+// far the merge lags.
 module merge
   import tofd_pkg::*;
 (
@@ -17,7 +20,9 @@ module merge
   input  logic [LANES-1:0][RES_W-1:0] res_data,
   output logic [LANES-1:0]            res_credit,
 
-  input  logic [LANES-1:0]            running,
+  input  logic                        mark_event,
+  input  logic [LANES-1:0]            mark_lanes,
+  output logic [LANES-1:0]            join_blocked,
 
   output logic                        out_valid,
   input  logic                        out_ready,
@@ -27,17 +32,33 @@ module merge
 
   localparam int QUEUE = 2;
 
+  typedef struct packed {
+    logic               valid;
+    logic               closed;
+    logic               begun;
+    logic [FRAME_W-1:0] first;
+    logic [FRAME_W-1:0] last;
+  } stint_t;
+
   // Lane side
   logic [LANES-1:0]            pop;
   logic [LANES-1:0]            head_valid;
   logic [LANES-1:0]            head_token;
   logic [LANES-1:0][RES_W-2:0] head_result;
-  logic [LANES-1:0]            holding;
 
   // Lane status, registered at the merge
   logic [LANES-1:0] result_ready;
   logic [LANES-1:0] token_ready;
-  logic [LANES-1:0] lane_holding;
+
+  // Frames and stints
+  logic [FRAME_W-1:0]                   mark_count;
+  logic [FRAME_W-1:0]                   frame;
+  logic [LANES-1:0]                     in_last_mark;
+  stint_t [LANES-1:0][STINTS-1:0]       stints;
+  stint_t [LANES-1:0][STINTS-1:0]       stints_next;
+  logic [LANES-1:0]                     stint_over;
+  logic [LANES-1:0]                     member;
+  logic                                 frame_marked;
 
   // Pops on their way to the heads
   logic [LANES-1:0] pop_sent;
@@ -47,7 +68,6 @@ module merge
 
   // Arbitration
   logic [LANES-1:0] candidates;
-  logic [LANES-1:0] waited;
   logic             frame_done;
   logic [LANES-1:0] above_last;
   logic [LANES-1:0] preferred;
@@ -85,8 +105,7 @@ module merge
       .pop(pop[lane]),
       .head_valid(head_valid[lane]),
       .head_token(head_token[lane]),
-      .head_result(head_result[lane]),
-      .holding(holding[lane])
+      .head_result(head_result[lane])
     );
   end
 
@@ -95,11 +114,9 @@ module merge
     if (!rst_n) begin
       result_ready <= '0;
       token_ready <= '0;
-      lane_holding <= '0;
     end else begin
       result_ready <= head_valid & ~head_token;
       token_ready <= head_valid & head_token;
-      lane_holding <= holding;
     end
   end
 
@@ -120,10 +137,82 @@ module merge
   assign unsettled = pop_sent | pop_travel | pop_landing;
   assign pop = pop_sent;
 
+  // Stints
+  // A lane's tokens come in the order of the MARKs it popped, and a stint
+  // of it starts with a token, so a later stint's results wait behind it.
+  // A result at the head of a lane outside the frame's MARK is one that
+  // lane sent before it stopped in this frame.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_stint
+    assign stint_over[lane] = stints[lane][0].valid && stints[lane][0].closed
+                              && stints[lane][0].last + 1'b1 == frame;
+    assign member[lane] = stints[lane][0].valid && !stint_over[lane]
+                          && (stints[lane][0].begun || stints[lane][0].first == frame);
+
+    always_comb begin
+      stint_t [STINTS-1:0] list;
+      logic                placed;
+      list = stints[lane];
+      placed = 1'b0;
+
+      // Past the frame of its last MARK
+      if (stint_over[lane]) begin
+        for (int slot = 0; slot < STINTS - 1; slot++) begin
+          list[slot] = list[slot + 1];
+        end
+        list[STINTS-1] = '0;
+      end
+
+      // The lane missed a MARK, or popped one after missing
+      if (mark_event && in_last_mark[lane] && !mark_lanes[lane]) begin
+        for (int slot = 0; slot < STINTS; slot++) begin
+          if (list[slot].valid && !list[slot].closed) begin
+            list[slot].closed = 1'b1;
+            list[slot].last = mark_count - 1'b1;
+          end
+        end
+      end else if (mark_event && !in_last_mark[lane] && mark_lanes[lane]) begin
+        placed = 1'b0;
+        for (int slot = 0; slot < STINTS; slot++) begin
+          if (!list[slot].valid && !placed) begin
+            list[slot] = '{valid: 1'b1, closed: 1'b0, begun: 1'b0, first: mark_count, last: '0};
+            placed = 1'b1;
+          end
+        end
+      end
+
+      for (int slot = 0; slot < STINTS; slot++) begin
+        list[slot].begun = list[slot].begun | (list[slot].valid && list[slot].first == frame);
+      end
+      stints_next[lane] = list;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_count <= '0;
+      frame <= '0;
+      in_last_mark <= '0;
+      stints <= '0;
+      join_blocked <= '0;
+    end else begin
+      if (mark_event) begin
+        mark_count <= mark_count + 1'b1;
+        in_last_mark <= mark_lanes;
+      end
+      if (issue_eof) begin
+        frame <= frame + 1'b1;
+      end
+      stints <= stints_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        join_blocked[lane] <= stints_next[lane][STINTS-1].valid && stints_next[lane][STINTS-1].closed;
+      end
+    end
+  end
+
   // Frame end
-  // A lane that is not running and holds nothing is not waited for.
-  assign waited = running | lane_holding;
-  assign frame_done = (|waited) & (&(~waited | (token_ready & ~unsettled)));
+  assign frame_marked = mark_count != frame;
+  assign frame_done = frame_marked && (&(~member | (token_ready & ~unsettled)))
+                      && !(|(~member & (result_ready | unsettled)));
 
   // Round robin over the lanes with a result at the head
   assign candidates = result_ready & ~unsettled;
@@ -156,7 +245,7 @@ module merge
         pop_sent <= grant;
         issue_select <= grant;
       end else if (issue_eof) begin
-        pop_sent <= token_ready & ~unsettled;
+        pop_sent <= member;
         issue_select <= '0;
       end else begin
         pop_sent <= '0;

@@ -168,16 +168,24 @@ module packet_parser
                  || refused
                  || open_twice;
 
+  // A MARK that the deskew buffer popped goes on even into a flush, since
+  // the top waits for the token of every MARK it popped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark <= 1'b0;
+    end else begin
+      mark <= is_mark;
+    end
+  end
+
   // Commits and errors
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      mark <= 1'b0;
       commit_open <= 1'b0;
       commit_close <= 1'b0;
       commit_taps <= 1'b0;
       format_error <= 1'b0;
     end else begin
-      mark <= is_mark;
       commit_open <= commits && kind == KIND_OPEN;
       commit_close <= commits && kind == KIND_CLOSE;
       commit_taps <= commits && kind == KIND_TAPS;

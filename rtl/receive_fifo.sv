@@ -19,8 +19,7 @@ module receive_fifo
   input  logic             pop,
   output logic             head_valid,
   output logic             head_token,
-  output logic [RES_W-2:0] head_result,
-  output logic             holding
+  output logic [RES_W-2:0] head_result
 );
 
   localparam int STORE = RES_FIFO_DEPTH - 1;
@@ -154,7 +153,6 @@ module receive_fifo
 
   assign head_token = head_data[RES_TOKEN];
   assign head_result = head_data[RES_W-2:0];
-  assign holding = entry_valid | head_valid | (count != 2'd0);
 
   // Credit return, one per entry freed
   always_ff @(posedge clk) begin

@@ -3,7 +3,8 @@
 // Every CLOSE commit and every MARK starts a fixed delay, so each result is
 // formed exactly RESULT_LATENCY cycles after its CLOSE, from the engine's peak
 // and the slot's phase, and each token the same time after its MARK. They
-// enter a 4-entry FIFO in packet order. A result needs two free entries and
+// enter a 4-entry FIFO in packet order. A flush cancels the results in
+// flight but not the tokens, so every MARK the lane popped gives a token. A result needs two free entries and
 // no token waiting, or it is dropped and counted. A token that finds the FIFO
 // full waits in a counter and is written as soon as an entry frees. The FIFO
 // sends one record a cycle while the lane holds a credit.
@@ -57,6 +58,7 @@ module result_builder
   logic [7:0]                   valid_by_slot;
   logic [READ_DELAY-1:0]        delay;
   pending_t [3:0]               pending;
+  logic [3:0]                   pending_live;
   logic [1:0]                   pending_write;
   logic [1:0]                   pending_read;
   pending_t                     head;
@@ -84,7 +86,7 @@ module result_builder
 
   // Fixed delay from the CLOSE commit or the MARK
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       delay <= '0;
     end else begin
       delay <= {delay[READ_DELAY-2:0], mark || commit_close};
@@ -94,7 +96,7 @@ module result_builder
   // What each delayed event is, in order. Events come at least six cycles
   // apart, so no more than four are in flight.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       pending_write <= '0;
       pending_read <= '0;
     end else begin
@@ -119,16 +121,37 @@ module result_builder
     end
   end
 
+  // Results in flight at a flush
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_live <= '0;
+    end else begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (flush) begin
+          pending_live[entry] <= 1'b0;
+        end else if ((mark || commit_close) && pending_write == 2'(entry)) begin
+          pending_live[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
   assign head = pending[pending_read];
 
   // Read the engine and the phase of the slot
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       form_token <= 1'b0;
-      form_result <= 1'b0;
     end else begin
       form_token <= delay[READ_DELAY-1] && head.token;
-      form_result <= delay[READ_DELAY-1] && !head.token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      form_result <= 1'b0;
+    end else begin
+      form_result <= delay[READ_DELAY-1] && !head.token && pending_live[pending_read];
     end
   end
 

@@ -29,12 +29,18 @@ package tofd_pkg;
   localparam int DESK_DEPTH = 48;
   localparam int DESK_LEVEL_W = 6;
   localparam int DESK_WINDOW = 30;
+  localparam int DESK_STALL = 5;
   localparam int TICK_DIVIDE = 6;
 
   // Histogram
   localparam int BINS = 64;
   localparam int BIN_W = 10;
   localparam int RESULT_LATENCY = 24;
+
+  // Frames the merge may lag the deskew, as far as the lanes' waiting-token
+  // counters reach, and the stints of one lane it keeps apart
+  localparam int FRAME_W = 9;
+  localparam int STINTS = 2;
 
   // Lane result record
   localparam int RES_W = 82;

@@ -347,8 +347,10 @@ module tofd_top
   );
 
   // Deskew control
-  logic [LANES-1:0] running;
   logic [LANES-1:0] up_set;
+  logic             mark_event;
+  logic [LANES-1:0] mark_lanes;
+  logic [LANES-1:0] join_blocked;
   logic             aligned;
   logic             hunt_failed;
 
@@ -359,10 +361,12 @@ module tofd_top
     .desk_mark(desk_mark),
     .desk_error(desk_error),
     .desk_level(desk_level),
+    .join_blocked(join_blocked),
     .desk_tick(desk_tick),
     .desk_pop(desk_pop),
     .desk_hunt(desk_hunt),
-    .running(running),
+    .mark_event(mark_event),
+    .mark_lanes(mark_lanes),
     .up_set(up_set),
     .aligned(aligned),
     .hunt_failed(hunt_failed)
@@ -381,7 +385,9 @@ module tofd_top
     .res_valid(lane_res_valid),
     .res_data(lane_res_data),
     .res_credit(lane_res_credit),
-    .running(running),
+    .mark_event(mark_event),
+    .mark_lanes(mark_lanes),
+    .join_blocked(join_blocked),
     .out_valid(merge_valid),
     .out_ready(merge_ready),
     .out_eof(merge_eof),
