@@ -245,21 +245,27 @@ it 4 to 5 cycles after the pin rises.
    * - ``ring_rst_n``
      - 64 ns
      - resets the ring master and the ring transport; ``ring_req_ready`` is 0
-       during reset, and an access in flight is lost without a response; the
-       datapath keeps running with its configuration
+       during reset, and an access in flight is lost; the datapath keeps
+       running with its configuration
 
 After ``lane_rst_n[i]`` rises, ``lane_rclk[i]`` must run for at least 8
 cycles before lane i counts as ready. A lane whose clock is stopped stays
-down. The SoC must drop any ring access that was outstanding when it
-asserted ``ring_rst_n``, because its answer will never come. The
-specification derives the 64 ns under Minimum reset lengths.
+down. An answer to a ring access that was outstanding when the SoC
+asserted ``ring_rst_n`` can still come on ``ring_rsp_valid`` in the 3 ring
+cycles after the pin falls, and never later, so the SoC must drop any access
+still unanswered after that. The specification derives the 64 ns under
+Minimum reset lengths.
 
 Port timing
 ===========
 
 Each budget counts from the clock's mean arrival at the port registers.
 Every input is driven through a ``BUFx4_ASAP7_75t_R`` and every output loads
-5 fF. The minimum delays are 0 everywhere.
+5 fF. The delays are given as minimum to maximum. In ``shift`` the tester
+changes the functional inputs 2.5 ns after the rising edge of ``scan_clk`` at
+its pin and strobes the outputs at the falling edge. Counted from the mean
+arrival at the registers, with up to 1 ns of clock insertion, the inputs then
+change 1.5 to 2.5 ns after the edge, and the capture cycle takes them at D.
 
 .. list-table::
    :header-rows: 1
@@ -272,28 +278,39 @@ Every input is driven through a ``BUFx4_ASAP7_75t_R`` and every output loads
    * - ``func``
      - ``phy_data``, ``phy_type``
      - ``lane_rclk[i]``
-     - 1.4 ns
+     - 0 to 1.4 ns
      -
    * - ``func``
      - ``m_axis_*``
      - ``core_clk``
-     - 333 ps
-     - 333 ps
+     - 0 to 333 ps
+     - 0 to 333 ps
    * - ``func``
      - ``ring_req_*``, ``ring_rsp_*``
      - ``ring_clk``
-     - 4.5 ns
-     - 4.5 ns
+     - 0 to 4.5 ns
+     - 0 to 4.5 ns
    * - ``func``
      - ``scan_out[*]``
      - the clock of the chain's domain
      -
-     - 100 ps
+     - 0 to 100 ps
    * - ``shift``
-     - ``scan_in[*]``, ``scan_out[*]`` and every functional port
+     - ``scan_in[*]``, ``scan_out[*]``
      - ``scan_clk``
-     - 5 ns
-     - 5 ns
+     - 0 to 5 ns
+     - 0 to 5 ns
+   * - ``shift``
+     - ``phy_data``, ``phy_type``, ``m_axis_tready``, ``ring_req_*``
+     - ``scan_clk``
+     - 1.5 to 2.5 ns
+     -
+   * - ``shift``
+     - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdata``,
+       ``ring_req_ready``, ``ring_rsp_*``
+     - ``scan_clk``
+     -
+     - 0 to 5 ns
 
 In ``func`` the scan outputs carry the last flop of each chain and the SoC
 ignores them. ``func`` holds ``scan_mode`` and ``scan_en`` at 0, ``shift``
@@ -484,10 +501,10 @@ items, and matter at the boundary:
    * - Case
      - Effect at the boundary
      - Status
-   * - A lane joins while the AXI ready is held low across a MARK and the
-       merge is a whole frame behind
-     - That lane's first frame of results leaves one frame early.
-     - open, no bench case
+   * - A running lane stops for fewer than 5 ticks and goes on
+     - The running lanes keep up to 4 words of extra deskew latency, which
+       the rejoin window does not allow for, so a later rejoin can miss once.
+     - open
    * - A running lane loses a MARK to corruption
      - The lane's results lag one frame until a deskew error makes every lane
        hunt again.

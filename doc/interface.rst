@@ -208,7 +208,8 @@ Registers
 
 Each register is 32 bits. Counters are 16-bit, saturate at 65535 and clear
 only with their domain's reset. They read as bits 15:0, except the frame
-count in ``TOP_STATUS``. Unused bits read 0. Writes to read-only registers and
+count in ``TOP_STATUS``. Unused bits read 0, and unused bits of a written value
+are ignored. Writes to read-only registers and
 accesses to offsets not listed complete without error and have no effect
 (reads return 0), and a read of the write-only ``CAL_COMMIT`` returns 0. An
 access to domain 0 or 3, or to domain 2 of the top, returns an error.
@@ -285,7 +286,7 @@ Lane, nodes 1 to 8, core domain
      - 0
      - 0 the core domain's copy of the lane-ready flag, 1 aligned, 2
        ``desk_error`` (sticky until ``desk_hunt``), 3 elastic-buffer
-       underflow (sticky)
+       underflow (sticky until a core reset)
    * - 0x004
      - ``FORMAT_ERRORS``
      - RO
@@ -390,3 +391,9 @@ Where requests meet
    * - A result meets a full lane result FIFO
      - Dropped and counted in ``RESULT_DROPS``; a token waits instead, as
        given under Result builder in :doc:`plan`.
+   * - A write of ``KF_Q``, ``KF_R``, ``HIST_MIN_COUNT`` or ``TOP_CONTROL``
+       while results that use it are in the pipeline
+     - Each use switches to the new value once, at its own stage, so results
+       in flight may mix old and new values (a track started just after a
+       ``KF_R`` write can hold the new ``p_init`` and ``r_meas`` while the
+       update behind it still uses the old ``r_meas``).
