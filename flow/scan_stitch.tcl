@@ -135,9 +135,10 @@ foreach domain $scan_chains {
     }
 
     # No chain ends on a synchronizer's first stage: that flop would then
-    # drive the scan output as well as its second stage.
+    # drive the scan output as well as its second stage. Names are matched
+    # without the database's escapes.
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match $synchronizer_first_stage [[lindex $order $last] getName]]} {
+    while {$last > 0 && [string match $synchronizer_first_stage [string map {\\ {}} [[lindex $order $last] getName]]]} {
       incr last -1
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]

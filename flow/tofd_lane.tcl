@@ -48,7 +48,7 @@ set band_height_um 5.0
 set port_buffer BUFx4_ASAP7_75t_L
 
 # Scan chains: chain number by clock domain, core domain split by x
-set synchronizer_first_stage {*.meta\[*}
+set synchronizer_first_stage {*.meta*}
 set scan_chains {
   {lane_rclk 0}
   {ring_clk 1}

@@ -124,7 +124,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 # Four core chains in x strips keep each one shorter than a lane's longest.
 # Chains 34 to 36 take the port pairs above the lanes', so that every other
 # index stays where it was.
-set synchronizer_first_stage {*.meta\[*}
+set synchronizer_first_stage {*.meta*}
 set scan_chains {
   {core_clk 0 34 35 36}
   {ring_clk 1}
