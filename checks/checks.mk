@@ -195,6 +195,27 @@ ppm-runs: $(PPM_LOGS) scripts/ppm_tables.py
 	  --runs $(foreach log,$(PPM_LOGS),$(if $(findstring /rtl/,$(log)),RTL,netlist):$(log))
 .PHONY: ppm-runs
 
+# Bench runs of the deskew, rejoin and elastic-buffer cases, kept here because the signoff bench list is full
+FAULT_CASES := desk_stall stop_rejoin rejoin_backpressure core_reset_eb
+FAULT_VIEWS ?= rtl
+FAULT_DIR := $(CHECKS_DIR)/faults
+FAULT_LOGS := $(foreach view,$(FAULT_VIEWS),$(foreach case,$(FAULT_CASES),$(FAULT_DIR)/$(view)/$(case).log))
+
+# $(1) view, $(2) case
+define fault_rules
+$(FAULT_DIR)/$(1)/$(2).log: $(PPM_FILES_$(1)) $(wildcard tests/cases/$(2)/*.hex)
+	@mkdir -p $$(@D)
+	@printf "%s\n" $(PPM_FILES_$(1)) > $$(@D)/$(2).f
+	@echo "bench run $(2) on the $(1)"
+	@SECONDS=0; $(call check_sim,$$(@D)/$(2).f,tofd_tb,1) $(PPM_OPTIONS_$(1)) +test=$(2) +period_ns=0.667 > $$@.part 2>&1; \
+	  echo $$$$? > $$(basename $$@).status; echo $$$$SECONDS > $$(basename $$@).seconds; mv $$@.part $$@
+endef
+$(foreach view,$(PPM_VIEWS),$(foreach case,$(FAULT_CASES),$(eval $(call fault_rules,$(view),$(case)))))
+
+fault-runs: $(FAULT_LOGS) scripts/bench_summary.py
+	@$(PYTHON) scripts/bench_summary.py $(foreach log,$(FAULT_LOGS),$(word 1,$(subst /, ,$(log:$(FAULT_DIR)/%=%))):$(log))
+.PHONY: fault-runs
+
 # Flat timing over both levels, one session a mode and corner
 # $(1) kit corner, $(2) netlists, $(3) SDC, $(4) parasitics, $(5) clocks,
 # $(6) mode, $(7) corner, $(8) block instances, $(9) the block's SDC,
@@ -265,7 +286,7 @@ define expect_failure
 	@echo "$(1): fails on its bad input"
 endef
 
-TEST_CHECKS := xcheck scan gray gray-doc ppm-tables views flat-timing slvt placed-slack m6-abstract m6-routed m6-trial
+TEST_CHECKS := xcheck scan gray gray-doc ppm-tables fault-runs views flat-timing slvt placed-slack m6-abstract m6-routed m6-trial
 .PHONY: test-checks $(addprefix test-check-,$(TEST_CHECKS))
 test-checks: $(addprefix test-check-,$(TEST_CHECKS))
 
@@ -299,6 +320,12 @@ test-check-ppm-tables:
 	@mkdir -p $(CHECK_TESTS)
 	$(call expect_failure,$@,$(PYTHON) scripts/ppm_tables.py --command test --runs RTL:$(CHECK_CASES)/ppm_plus.log \
 	  -o $(CHECK_TESTS)/ppm_tables.rst,figures for lanes [1, 2, 3, 4, 5, 6, 7])
+
+# A passing run beside one whose log is missing
+test-check-fault-runs:
+	@rm -f $(CHECK_TESTS)/faults/desk_stall.log
+	$(call expect_failure,$@,$(PYTHON) scripts/bench_summary.py rtl:$(CHECK_CASES)/ppm_plus.log \
+	  rtl:$(CHECK_TESTS)/faults/desk_stall.log,FAIL desk_stall on the rtl: missing log)
 
 TEST_FLAT_LANES := u_lane0 u_lane1
 TEST_FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNER_NAMES),$(CHECK_TESTS)/flat/$(mode)_$(corner).txt))

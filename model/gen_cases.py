@@ -1129,14 +1129,153 @@ def case_rejoin_hold():
     return case
 
 
+def case_desk_stall():
+    """A running lane's clock stops while the others hold most of their deskew depth.
+
+    Lane 1 and lane 6 have the least skew, so they hold the most words. Lane
+    1's clock stops 60 words into frame 2. Held back by its empty buffer, the
+    running lanes must hunt before lane 6 fills its 48 entries, about 56 words
+    after the stop. The frame 3 MARK is sent 40 words after the stop and
+    reaches every lane after that hunt, and lane 1 is reset 64 words after
+    the stop, before the hunt's window can end, so the lanes align at that
+    MARK. On lane 6 frame 3 opens with the TAPS packet of a spot opened in
+    frame 2, and a word lost to a full buffer there would cost the spot its
+    phase. Lane 1's clock starts again 200 ns into its reset, and the lane
+    joins by frame 5.
+    """
+    case = Case("desk_stall", 1111, ppm=-54, skews=[24, 3, 15, 13, 14, 11, 3, 14], ready_pct=80)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    stopped = 1
+    full = 6
+    frames = 9
+    stop_offset = 60
+    case.layout([110, 110, stop_offset + 41] + [110] * (frames - 3))
+    targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
+    phased = Target(rng, full * 128 + 4)
+    stop = case.frame_offset(2, stop_offset)
+    for frame in range(frames):
+        for lane in range(m.LANES):
+            if lane == stopped and 2 <= frame < 5:
+                if frame == 2:
+                    tracked_frame(case, lane, frame, targets[lane][:1], end=stop_offset - 15,
+                                  pixels=2, event_packets=(1, 1), event_words=(1, 2))
+                continue
+
+            # TAPS first, then the rest of the spot and two more, word after word
+            if lane == full and frame == 3:
+                spot = spot_packets(rng, 4, phased, frame, pixels=16, event_packets=(1, 1))
+                kinds = [packet[0][1] >> 30 for packet in spot]
+                taps = spot[kinds.index(m.TAPS)]
+                rest = [packet for packet in spot[1:] if packet is not taps]
+                jobs = [spot_packets(rng, slot, target, frame, pixels=2, event_packets=(1, 1),
+                                     event_words=(1, 2)) for slot, target in enumerate(targets[lane])]
+                case.place(lane, frame, 0, None, [taps] + rest + interleave(jobs), max_gap=0)
+                continue
+
+            begin = 0
+            if lane == full and frame == 2:
+                begin = case.place(lane, frame, 0, None, [m.open_packet(4, phased.spot)], max_gap=0)
+            tracked_frame(case, lane, frame, targets[lane], begin=begin,
+                          end=stop_offset - 15 if frame == 2 else None, pixels=2,
+                          event_packets=(1, 1), event_words=(1, 2))
+    for lane in range(m.LANES):
+        case.idle_only[lane].append((stop - 10, case.frame_start[3]))
+
+    # Lane 1 stopped, reset while stopped, clock back 200 ns into the reset
+    reset_words = 64
+    case.event(stop, ACTION_CLOCK_STOP, stopped, reset_words * WORD_PS + 200_000)
+    case.event(stop + reset_words, ACTION_LANE_RESET, stopped, 300_000)
+    case.lane_down(stopped, stop - 10, 5)
+    case.idle_only[stopped].append((stop - 10, case.frame_start[5]))
+    case.check_crc[stopped] = False
+    case.check_in_last_frame()
+    return case
+
+
+def case_stop_rejoin():
+    """Lane clocks stopped in mid-run and reset while stopped, on three lanes in turn.
+
+    In each sequence the lane's clock stops, its reset follows 190 or 200 ns
+    later, the clock starts again 200 ns into the reset and the reset ends
+    100 ns after that. The lanes of least skew are chosen, and the delay is
+    such that the running lanes, held back by the stopped one, would pile up
+    more latency than the hunt window covers without filling a deskew
+    buffer. The stop must make every lane hunt, so that the lane's MARK comes
+    within the window of theirs when it rejoins. The frames from the stop
+    until the lane has surely joined carry no spots. The sequences come 6 us
+    apart, the last one 6 us before the end, when every lane must be up.
+    """
+    case = Case("stop_rejoin", 1212, skews=[11, 0, 17, 6, 24, 3, 20, 14], ready_pct=80)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    sequences = [(1, 200), (5, 190), (3, 190)]
+    period = 15
+    first = 2
+    frames = first + period * len(sequences) + 1
+    case.layout([100] * frames)
+    targets = [lane_targets(rng, lane, 1) for lane in range(m.LANES)]
+    traffic = {0, 1, frames - 2, frames - 1}
+    for index in range(len(sequences)):
+        traffic |= {first + period * index + 5, first + period * index + 6}
+    for frame in sorted(traffic):
+        for lane in range(m.LANES):
+            tracked_frame(case, lane, frame, targets[lane], pixels=2, event_packets=(1, 1),
+                          event_words=(1, 2))
+
+    for index, (stopped, delay_ns) in enumerate(sequences):
+        frame = first + period * index
+        stop = case.frame_offset(frame, 40)
+        case.event(stop, ACTION_CLOCK_STOP, stopped, (delay_ns + 200) * 1000)
+        case.event(stop + delay_ns * 1000 // WORD_PS, ACTION_LANE_RESET, stopped, 300_000)
+        for lane in range(m.LANES):
+            case.lane_down(lane, case.frame_start[frame], frame + 5, reset=lane == stopped)
+        case.check_crc[stopped] = False
+    case.check_in_last_frame()
+    return case
+
+
+def case_rejoin_backpressure():
+    """A lane reset and rejoined while the merge lags frames behind under back-pressure.
+
+    m_axis_tready goes low at the start of frame 2, and frames 2 to 4 carry
+    two spots a lane, more beats than the path behind the merge holds, so the
+    merge stops in frame 3. Lane 3 resets 1.3 us into the stall, across the
+    arrival of its frame 6 MARK, and rejoins at a later MARK, frames ahead of
+    the merge. The rest of the stall carries no spots, since a result that
+    finds a token waiting is dropped. Ready returns 2.5 us after the reset,
+    the merge catches up within a frame, and from frame 15 every lane carries
+    spots again, lane 3 too, each in the frame of its CLOSE.
+    """
+    case = Case("rejoin_backpressure", 1313, skews=[6, 19, 2, 13, 24, 0, 16, 9], ready_pct=75,
+                flags=FLAG_RESULT_COUNT)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    frames = 19
+    case.layout([80] * frames)
+    targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
+    rejoin = 3
+    stall = range(2, 5)
+    after = 15
+    for frame in list(range(0, 5)) + list(range(after, frames)):
+        for lane in range(m.LANES):
+            tracked_frame(case, lane, frame, targets[lane] if frame in stall else targets[lane][:1],
+                          pixels=2, event_packets=(1, 1), event_words=(1, 2))
+
+    case.event(case.frame_start[2], ACTION_READY_HOLD, 0, 5_700)
+    reset_at = case.frame_start[6] + case.skews[rejoin] - 10
+    case.reset_lane(rejoin, reset_at, 100_000, 7, offset_ps=1333, uncertain_until=after)
+    case.check_in_last_frame()
+    return case
+
+
 def case_core_reset_eb():
-    """Four core resets with every lane clock running, then the elastic buffers' fill range.
+    """Four core resets with every lane clock running, then each elastic buffer's fill range.
 
     Each reset falls 85 words into a frame, the frame after it is lost and
-    the next two carry spots. The lowest and highest write fill are cleared
-    only by a lane reset, so the final read covers all four resets: a fill
-    taken while the write side was held in reset shows as a range outside 4
-    to 16.
+    the next two carry spots. The lowest and highest write fill clear only
+    with a lane reset, so the final read covers all four resets, and a fill
+    taken while the write side was held in reset shows outside 4 to 16.
     """
     resets = 4
     period = 4
@@ -1153,7 +1292,7 @@ def case_core_reset_eb():
             tracked_frame(case, lane, frame, targets[lane], pixels=3, event_packets=(1, 1),
                           event_words=(1, 3))
 
-    # Lengths from the minimum to 184 ns, released at several phases of the tick
+    # From the minimum length to 184 ns, released at several phases of the tick
     lengths = [64_000, 104_000, 144_000, 184_000]
     offsets = [0, 1667, 3333, 2500]
     for frame, length, offset in zip(reset_frames, lengths, offsets):
@@ -1161,88 +1300,6 @@ def case_core_reset_eb():
     case.desk_errors = (0, 1)
     case.check_word = case.frame_start[-1] + 60
     return case
-
-
-def case_rejoin_backpressure(reset=True):
-    """A lane reset and rejoined while the merge lags frames behind under back-pressure.
-
-    m_axis_tready goes low at the start of frame 2, and frames 2 to 4 carry
-    two spots a lane, more beats than the path behind the merge holds, so the
-    merge stops in frame 3 or 4. Lane 3 resets 1.2 us into the stall and
-    rejoins at a MARK several frames ahead of the merge. The later frames of
-    the stall carry no spots, since a result that finds a token waiting is
-    dropped. Ready returns 2.5 us after the reset, the merge catches up
-    within a frame, and from frame 15 every lane carries spots again, lane 3
-    too, each in the frame of its CLOSE.
-    """
-    case = Case("rejoin_backpressure", 1313, skews=[6, 19, 2, 13, 24, 0, 16, 9], ready_pct=75,
-                flags=FLAG_RESULT_COUNT)
-    rng = case.rng
-    case.phases_ps = core_phases(rng)
-    frames = 19
-    case.layout([80] * frames)
-    targets = [lane_targets(rng, lane, 2) for lane in range(m.LANES)]
-    rejoin = 3
-    stall = range(2, 5)
-    after = 15
-    for frame in list(range(0, 5)) + list(range(after, frames)):
-        for lane in range(m.LANES):
-            if lane == rejoin and frame == 4:
-                continue
-            tracked_frame(case, lane, frame, targets[lane] if frame in stall else targets[lane][:1],
-                          pixels=2, event_packets=(1, 1), event_words=(1, 2))
-
-    # The stall, and the reset 1.3 us into it, across the arrival of the
-    # frame 6 MARK at lane 3, which therefore joins at frame 7 at the earliest
-    start = case.frame_start[2]
-    case.event(start, ACTION_READY_HOLD, 0, 5_700)
-    reset_at = case.frame_start[6] + case.skews[rejoin] - 10
-    if reset:
-        case.reset_lane(rejoin, reset_at, 100_000, 7, offset_ps=1333, uncertain_until=after)
-    case.check_in_last_frame()
-    return case
-
-
-def case_stop_rejoin(lanes=(2, 5, 7), gaps_ns=(100, 200, 300)):
-    """Lane clocks stopped while running, then reset while stopped, in turn on three lanes.
-
-    In each sequence the lane's clock stops, its reset follows 100 to 300 ns
-    later, the clock starts again 200 ns into the reset and the reset ends
-    100 ns after that. The stop holds the running lanes back, so every lane
-    hunts. The frames from the stop until the lane is sure to have joined
-    carry no spots, and the lane must join within them. The sequences come
-    6 us apart, and the last one 6 us before the end, when every lane must be
-    in the up set.
-    """
-    period = 15
-    case = Case("stop_rejoin", 1212, skews=[11, 0, 17, 6, 24, 3, 20, 14], ready_pct=80)
-    rng = case.rng
-    case.phases_ps = core_phases(rng)
-    first = 2
-    frames = first + period * len(lanes) + 1
-    case.layout([100] * frames)
-    targets = [lane_targets(rng, lane, 1) for lane in range(m.LANES)]
-    quiet = set()
-    for index in range(len(lanes)):
-        quiet |= set(range(first + period * index, first + period * index + 5))
-    for frame in range(frames):
-        if frame not in quiet:
-            for lane in range(m.LANES):
-                tracked_frame(case, lane, frame, targets[lane], pixels=2, event_packets=(1, 1),
-                              event_words=(1, 2))
-
-    for index, (lane, gap_ns) in enumerate(zip(lanes, gaps_ns)):
-        frame = first + period * index
-        stop = case.frame_offset(frame, 40)
-        case.event(stop, ACTION_CLOCK_STOP, lane, (gap_ns + 200) * 1000)
-        case.event(stop + gap_ns * 1000 // WORD_PS, ACTION_LANE_RESET, lane, 300_000)
-        for other in range(m.LANES):
-            case.lane_down(other, case.frame_start[frame], frame + 5, reset=other == lane)
-        case.check_crc[lane] = False
-    case.desk_errors = (0, 2 * len(lanes))
-    case.check_in_last_frame()
-    return case
-
 
 CASES = {
     "workload": case_workload,
@@ -1257,9 +1314,10 @@ CASES = {
     "clock_stop": case_clock_stop,
     "r7_window": case_r7_window,
     "rejoin_hold": case_rejoin_hold,
-    "core_reset_eb": case_core_reset_eb,
-    "rejoin_backpressure": case_rejoin_backpressure,
+    "desk_stall": case_desk_stall,
     "stop_rejoin": case_stop_rejoin,
+    "rejoin_backpressure": case_rejoin_backpressure,
+    "core_reset_eb": case_core_reset_eb,
 }
 
 
