@@ -40,7 +40,7 @@ FLAT_CLOCKS := $(if $(filter ideal,$(call layout_clocks,tofd_lane) $(call layout
 .PHONY: checks test-checks check-xcheck check-xcheck-rtl check-xcheck-netlist check-scan check-gray \
   check-flat-timing check-slvt check-m6-bands check-m6-abstract check-m6-routed check-m6-trial doc-gray
 
-checks: check-xcheck check-scan check-gray check-flat-timing check-slvt check-floorplan check-m6-bands check-views
+checks: check-xcheck check-scan check-gray check-flat-timing check-slvt check-floorplan check-m6-bands check-views check-faults
 
 # Netlists of each level, and estimated parasitics of a placed one
 define layout_rules
@@ -215,6 +215,11 @@ $(foreach view,$(PPM_VIEWS),$(foreach case,$(FAULT_CASES),$(eval $(call fault_ru
 fault-runs: $(FAULT_LOGS) scripts/bench_summary.py
 	@$(PYTHON) scripts/bench_summary.py $(foreach log,$(FAULT_LOGS),$(word 1,$(subst /, ,$(log:$(FAULT_DIR)/%=%))):$(log))
 .PHONY: fault-runs
+
+# On the layouts, the same cases on the RTL and on both routed netlists
+check-faults: $(PPM_NETLISTS)
+	@$(MAKE) --no-print-directory fault-runs FAULT_VIEWS="rtl netlist"
+.PHONY: check-faults
 
 # Flat timing over both levels, one session a mode and corner
 # $(1) kit corner, $(2) netlists, $(3) SDC, $(4) parasitics, $(5) clocks,
