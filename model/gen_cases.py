@@ -1301,6 +1301,44 @@ def case_core_reset_eb():
     case.check_word = case.frame_start[-1] + 60
     return case
 
+
+def case_deep_rejoin():
+    """A lane far beyond the specified skew rejoins, and lane 0 then runs nearly full.
+
+    Lane 5 is 43 words late, more than the window, so it misses the first two
+    hunts and is excluded, and frame 0 is lost on every lane. Its reset in
+    frame 1 admits it again. The running lanes, the latest of them 24 words
+    late, hold at the frame 2 MARK for it while lane 0, without skew, fills.
+    Lane 5 shows its MARK on the tick on which lane 0 first shows 44 words,
+    and the join wins over the hold limit. Pushes and pops keep their phase to
+    the tick, so lane 0 then holds 44 words whenever a word arrives, and
+    DESK_MAX_LEVEL reads 45. One word less of skew, and it would hold 43. Lane 0's
+    spots fill most of each frame from frame 2 on, so most of the words it
+    holds belong to packets.
+    """
+    late = 5
+    case = Case("deep_rejoin", 1515, skews=[0, 14, 24, 9, 19, 43, 4, 22], ready_pct=80,
+                flags=FLAG_ELASTIC)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    frames = 6
+    join = 2
+    case.layout([240] * frames)
+    targets = [lane_targets(rng, lane, m.HIST_ENGINES) for lane in range(m.LANES)]
+    for frame in range(1, frames):
+        for lane in range(m.LANES):
+            if lane == late and frame < join:
+                continue
+            tracked_frame(case, lane, frame, targets[lane], pixels=10 if lane == 0 else 4)
+    for lane in range(m.LANES):
+        case.lane_down(lane, 0, 1, reset=False)
+    case.reset_lane(late, case.frame_offset(1, 40), 200_000, join)
+    case.desk_errors = (2, 2)
+    case.full_lanes = 1 << 0
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1318,6 +1356,7 @@ CASES = {
     "stop_rejoin": case_stop_rejoin,
     "rejoin_backpressure": case_rejoin_backpressure,
     "core_reset_eb": case_core_reset_eb,
+    "deep_rejoin": case_deep_rejoin,
 }
 
 
