@@ -136,19 +136,19 @@ lane pin. The drop of the package and bumps is the SoC's and is not included.
      - Run
    * - ``tofd_lane``
      - 1%
-     - 0.78%
-     - 0.81%
-     - *Hold recovery*
+     - 0.32%
+     - 0.38%
+     - *Deskew and merge repairs*
    * - ``tofd_top``
      - 2%
      - 1.67%, estimate
-     - 1.50%, estimate
-     - *Hold recovery*
+     - 1.51%, estimate
+     - *Deskew and merge repairs*
 
 The top's worst point is at calibration SRAM 0. The SRAMs count 3 mW
 (256x128) and 2 mW (256x64) each. At the bench workload's activity at TT,
-sign-off reports 89.0 mW for the top, an estimate since it includes the
-SRAMs, and 3.81 mW for the lane alone, in the same run.
+sign-off reports 89.7 mW for the top, an estimate since it includes the
+SRAMs, and 3.76 mW for the lane alone, in the same run.
 
 Clocks
 ======
@@ -178,7 +178,7 @@ Each clock path has one clock mux, which selects ``scan_clk`` while
 ``scan_mode`` is 1. There are no generated clocks.
 
 The insertion delays below are from the flat timing of both routed levels in
-the run *Hold recovery*.
+the run *Deskew and merge repairs*.
 
 .. list-table::
    :header-rows: 1
@@ -188,22 +188,22 @@ the run *Hold recovery*.
      - Skew
      - Limits
    * - ``core_clk``, top pin to every register of both levels
-     - at most 597.1 ps at SS, 368.9 ps at FF
-     - 116.6 ps at SS, 69.6 ps at FF
+     - at most 582.7 ps at SS, 358.5 ps at FF
+     - 116.1 ps at SS, 72.2 ps at FF
      - 650 ps, 120 ps
    * - ``lane_rclk[i]``, lane port to its registers
-     - at most 311.9 ps at SS
-     - 35.2 ps
+     - at most 297.7 ps at SS
+     - 33.4 ps
      - 380 ps, 60 ps
 
 The SoC must match two figures. The AXI and ring budgets below count from
 the top's register nearest the mean ``core_clk`` arrival of the top's own
 registers, about 553 ps after the pin at SS with late derates on the
-layouts of 66ece12 (on those of release 1.1, ``core_clk`` reaches the
-registers of both levels between 480.5 and 597.1 ps). A buffer behind the
-core clock mux holds the top's registers at the lanes' mean arrival, and
-flat timing of both levels meets the AXI budgets with 2.4 ps of setup slack
-at SS (run *Hold recovery*). The SoC's registers on
+layouts of 66ece12 (on those of the run *Deskew and merge repairs*,
+``core_clk`` reaches the registers of both levels between 466.6 and
+582.7 ps). A buffer behind the core clock mux holds the top's registers at
+the lanes' mean arrival, and flat timing of both levels meets the AXI
+budgets with 3.9 ps of setup slack at SS in that run. The SoC's registers on
 the AXI link must therefore be clocked close to that arrival, or the
 difference comes out of the 333 ps. The PHY budget counts from the edge of
 ``lane_rclk[i]`` at the top's pin, on which the PHY launches: its word must
@@ -324,11 +324,11 @@ bound ends on a timed check in both modes.
 Scan
 ====
 
-``scan_mode`` = 1 selects ``scan_clk`` on every clock mux and holds every
-reset synchronizer released, and ``scan_en`` = 1 shifts. Every flop is on a
-chain, no chain crosses a clock-mux branch, and the clock gates pass the
-clock while ``scan_en`` is 1. There are 37 chains, all shifted by
-``scan_clk``:
+``scan_mode`` = 1 selects ``scan_clk`` on every clock mux and holds the output
+of every reset synchronizer released, and ``scan_en`` = 1 shifts. Every flop
+is on a chain except the 68 listed below, no chain crosses a clock-mux branch,
+and the clock gates pass the clock while ``scan_en`` is 1. There are 37
+chains, all shifted by ``scan_clk``:
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ clock while ``scan_en`` is 1. There are 37 chains, all shifted by
      - Flops
    * - 0, 34, 35, 36
      - top, ``core_clk``
-     - 3,182, 3,191 (inverting), 3,161 (inverting) and 3,169 (inverting)
+     - 3,322, 3,241 (inverting), 3,289 (inverting) and 3,256
    * - 1
      - top, ``ring_clk``
      - 296
@@ -350,19 +350,96 @@ clock while ``scan_en`` is 1. There are 37 chains, all shifted by
      - 130
    * - 4 + 4i, 5 + 4i
      - lane i, ``core_clk``
-     - 4,145 (inverting) and 4,098
+     - 4,132 and 4,115 (inverting)
 
 An inverting chain delivers the complement of what was shifted in. The
-longest chain takes 4,145 cycles, 41 us at 100 MHz. The lengths are those of
-the scan shift check (``make check-scan``) on the routed layouts of release
-1.1 (run *Hold recovery*, runs/hold_recovery.rst), which shifted every chain
-with its length and polarity. The top's core domain is split into x strips
-of about equal flop counts, and the lane's into two, each ending between
-clock groups, so the lengths differ a little. The flow stitches the chains
-after global placement and again, leaf by leaf, once the clock tree stands.
-The lane's chain 2 + 4i holds the PHY registers, which capture on the
-falling edge, so it shifts in one cycle less than its flop count. Every
-other chain shifts in as many cycles as it has flops.
+longest chain takes 4,132 cycles, 41 us at 100 MHz. The lengths are those of
+the scan shift check (``make check-scan``) on the routed layouts of the run
+*Deskew and merge repairs* (runs/deskew_merge_repairs.rst), which shifted
+every chain with its length and polarity. The top's core domain is split
+into x strips of about equal flop counts, and the lane's into two, each
+ending between clock groups, so the lengths differ a little. The flow
+stitches the chains after global placement and again, leaf by leaf, once the
+clock tree stands, and no chain ends on a synchronizer's first stage. The
+lane's chain 2 + 4i holds the PHY registers, which capture on the falling
+edge, so it shifts in one cycle less than its flop count. Every other chain
+shifts in as many cycles as it has flops.
+
+Flops on no chain
+-----------------
+
+The kit has no scan flop with an asynchronous clear, so the flops that need
+one stay ``DFFASRHQNx1`` and are on no chain: eight in each lane and four at
+the top, 68 in all. A lane holds 9,233 registers, of which 9,225 are on its
+chains, and the top 13,408, of which 13,404 are. Each of these flops runs on
+its domain's muxed clock, so ``scan_clk`` clocks it in test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Clock in function
+     - Cleared while low
+     - Function
+   * - ``u_lane*/u_lane_reset_sync.clear_stage[1:0]``
+     - 2 a lane
+     - ``lane_rclk[i]``
+     - ``lane_rst_n[i]``
+     - cleared pair of the lane domain's reset synchronizer
+   * - ``u_lane*/u_core_reset_sync.clear_stage[1:0]``
+     - 2 a lane
+     - ``core_clk``
+     - ``core_rst_n``
+     - cleared pair of the lane's core reset synchronizer
+   * - ``u_lane*/u_ring_reset_sync.clear_stage[1:0]``
+     - 2 a lane
+     - ``ring_clk``
+     - ``ring_rst_n``
+     - cleared pair of the lane's ring reset synchronizer
+   * - ``u_lane*/u_lane_ready.armed``
+     - 1 a lane
+     - ``lane_rclk[i]``
+     - ``lane_rst_n[i]`` or ``core_rst_n``
+     - arming flop, set once the elastic buffer's write side has been seen
+       in reset
+   * - ``u_lane*/u_lane_ready.flag``
+     - 1 a lane
+     - ``lane_rclk[i]``
+     - ``lane_rst_n[i]`` or ``core_rst_n``
+     - lane-ready flag
+   * - ``u_core_reset.clear_stage[1:0]``
+     - 2
+     - ``core_clk``
+     - ``core_rst_n``
+     - cleared pair of the top's core reset synchronizer
+   * - ``u_ring_reset.clear_stage[1:0]``
+     - 2
+     - ``ring_clk``
+     - ``ring_rst_n``
+     - cleared pair of the top's ring reset synchronizer
+
+The test program must hold every reset pin high through shift and capture.
+With ``scan_mode`` at 1 the domain resets stay released whatever the pins do,
+so a reset pin disturbs no flop on a chain, but a low pin clears the flops
+above and changes what the flops behind them capture. Once the first load
+has passed with the pins high, all 68 read 1 and keep it until a reset pin
+falls: the cleared pairs after two edges of ``scan_clk``, the arming flop
+one edge after a 0 has reached ``u_lane_ready.u_sync_lane.stable``, and the
+flag one edge after that. The pattern generator can therefore take them as
+non-scan cells that hold 1.
+
+Ordinary patterns then miss the D and clear logic of these flops and a
+stuck-at-1 fault at their outputs. What they drive is tested, because every
+path out of them ends on a scan flop: each cleared pair feeds the plain pair
+of its synchronizer, and the flag reaches the elastic buffer's write reset,
+the flush, ``lane_up`` and the ring node only through its three
+synchronizers. A pattern that pulses a reset pin low with ``scan_mode`` at 1
+and then captures tests that pin's clear path. Because the synchronized
+resets stay released in test, the reset branch of every register with a
+synchronous reset is tested only released, and the resets are left to
+functional tests with ``scan_mode`` at 0. signoff/pending carries the row
+``full_scan`` for these flops.
 
 Hand-off views
 ==============
