@@ -25,3 +25,7 @@ hold-recovery,tofd_lane,place,36481,9229,5449.202,4.9,6302,65,-36.24,-1264.11,,,
 hold-recovery,tofd_top,place,35174,13003,65936.469,3.0,96847,54,33.67,0.00,,,,top core chain in four; shift inputs on the tester's timing
 hold-recovery,tofd_lane,final,36481,9229,5449.202,4.9,6510,67,48.06,0.00,9.57,0,0,951 hold buffers (HB cells); hold margin 10 ps and none on global routes; chains by leaf; make signoff on a clean clone of 2496712: SIGNOFF PASS
 hold-recovery,tofd_top,final,35174,13003,65936.469,3.0,97459,54,1.44,0.00,3.03,0,0,3076 hold buffers (15953 before); margin 3 ps; ECO swaps hold cells at spare_valid; make signoff on a clean clone of 2496712: SIGNOFF PASS; flat timing passes once the check reads budgets from the top's registers
+deskew-merge-repairs,tofd_lane,place,36426,9233,5453.459,4.9,6330,66,-37.66,-1288.12,,,,deskew buffer emptied by desk_hunt and by a push error; EB status gated
+deskew-merge-repairs,tofd_top,place,37701,13408,66185.201,3.5,97241,54,30.08,0.00,,,,merge keeps two stints a lane; desk_ctrl stall rule and popped-MARK record
+deskew-merge-repairs,tofd_lane,final,36426,9233,5453.459,4.9,6499,67,45.29,0.00,11.22,0,0,1026 hold buffers; capture-cycle hold into the synchronizers timed again; make signoff on a clean clone of 107e5c2: SIGNOFF PASS
+deskew-merge-repairs,tofd_top,final,37701,13408,66185.201,3.5,97745,54,2.04,0.00,4.91,0,0,2405 hold buffers; make signoff on a clean clone of 107e5c2: SIGNOFF PASS; flat timing and the project's checks pass
