@@ -291,10 +291,6 @@ These were found by reasoning and unit runs, have no fix yet, and stay open.
    * - Case
      - Severity
      - Status
-   * - A running lane that loses a MARK to corruption stays one frame behind
-       the others until a deskew error makes all lanes hunt again.
-     - moderate
-     - open; the bench corrupts a MARK only during the hunt
    * - After a core reset during which a lane clock was stopped, the lane's
        EB_STATUS fill range can take one stale value.
      - minor

@@ -212,8 +212,11 @@ recovered clock must be high for 40% to 60% of its period, since the lanes
 capture the word on its falling edge.
 
 A lane clock may stop while its CDR is unlocked, also through a reset. The
-lane is then out of service, and the others go on. ``ring_clk`` must run
-whenever a register access is expected to complete.
+lane is then out of service, and the others go on. A stop without a reset
+costs the lane the words sent meanwhile, and every lane hunts afterwards. So
+the frame in progress and the next one can lose results on every lane, and
+the stopped lane rejoins with the others at a later MARK. ``ring_clk`` must
+run whenever a register access is expected to complete.
 
 Resets
 ======
@@ -578,14 +581,6 @@ items, and matter at the boundary:
    * - Case
      - Effect at the boundary
      - Status
-   * - A running lane stops for fewer than 5 ticks and goes on
-     - The running lanes keep up to 4 words of extra deskew latency, which
-       the rejoin window does not allow for, so a later rejoin can miss once.
-     - open
-   * - A running lane loses a MARK to corruption
-     - The lane's results lag one frame until a deskew error makes every lane
-       hunt again.
-     - open
    * - After a core reset during which a lane clock was stopped
      - ``EB_STATUS`` of that lane can show one stale fill value.
      - open

@@ -6,7 +6,8 @@
 // Running lanes are popped together whenever all of them hold a word, and a
 // lane that comes up later joins at their next MARK, which they hold for it.
 // Whenever the running lanes have been held back without a join, every up
-// lane hunts, so the words they piled up never stay as latency.
+// lane hunts, so the words they piled up never stay as latency. Running lanes
+// that fall out of step are first brought to the same MARK, and then hunt.
 module desk_ctrl
   import tofd_pkg::*;
 (
@@ -99,7 +100,21 @@ module desk_ctrl
   logic run_held;
   logic run_near_full;
   logic run_stalled;
+  logic run_skewed;
   logic join_any_marked;
+
+  // Out of step
+  logic [LANES-1:0]   run_ahead;
+  logic [LANES-1:0]   run_behind;
+  logic [COUNT_W-1:0] ahead_count;
+  logic [COUNT_W-1:0] behind_count;
+  logic               realign;
+  logic [AGE_W-1:0]   realign_age;
+  logic               realign_next;
+
+  // A hunt that running lanes began may find the MARK split between lanes
+  logic               split;
+  logic               split_next;
 
   // Decision
   logic [LANES-1:0] pop_now;
@@ -180,6 +195,12 @@ module desk_ctrl
   assign run_near_full = |(staying & status_near_full);
   assign run_stalled = !run_data && (staying & status_data) != '0;
   assign stall_over = run_stalled && stall_ticks == STALL_W'(STALL_TICKS - 1);
+  // Running lanes pop together, so their heads hold the same word unless a
+  // lane lost words (or a MARK) without a desk_error: then a MARK shows at
+  // some heads but not at another that holds a word.
+  assign run_ahead = staying & status_mark;
+  assign run_behind = staying & status_data & ~status_mark;
+  assign run_skewed = run_ahead != '0 && run_behind != '0;
   assign join_any_marked = |(joining & marked);
 
   assign window_over = age == AGE_W'(DESK_WINDOW);
@@ -202,6 +223,15 @@ module desk_ctrl
 
   assign odd_out = (marked_count < unmarked_count) ? up_marked : up_unmarked;
 
+  always_comb begin
+    ahead_count = '0;
+    behind_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahead_count = ahead_count + COUNT_W'(run_ahead[lane]);
+      behind_count = behind_count + COUNT_W'(run_behind[lane]);
+    end
+  end
+
   // Decision on a tick
   always_comb begin
     pop_now = '0;
@@ -213,11 +243,36 @@ module desk_ctrl
     window_keep = 1'b0;
     release_start = 1'b0;
     release_keep = 1'b0;
+    realign_next = 1'b0;
+    split_next = split;
 
     if (run_error || stall_over) begin
       // A running lane lost a word or stopped, so everybody hunts again
       hunt_now = up;
       running_next = '0;
+      split_next = 1'b1;
+    end else if (staying != '0 && (run_skewed || realign)) begin
+      // Out of step
+      // A lane that lost words shows each MARK early, so the fewer lanes are
+      // taken as ahead. They wait while the others are popped up to their
+      // MARK, and then all hunt. The next MARK is then in no buffer yet, so
+      // the hunt cannot fail on copies that only some lanes hold. A MARK
+      // missing from fewer lanes (lost to corruption) leaves every head at
+      // that MARK's word already, so they hunt at once.
+      if (run_mark && run_data && !run_skewed) begin
+        hunt_now = up;
+        running_next = '0;
+        split_next = 1'b1;
+      end else if ((!realign && ahead_count >= behind_count)
+                   || (realign && realign_age == AGE_W'(DESK_WINDOW)) || run_near_full) begin
+        hunt_now = up;
+        running_next = '0;
+        split_next = 1'b1;
+      end else begin
+        pop_now = run_behind;
+        hunt_now = joining & status_error;
+        realign_next = 1'b1;
+      end
     end else if (staying == '0) begin
       // Hunt
       hunt_now = up & status_error;
@@ -225,11 +280,18 @@ module desk_ctrl
         pop_now = up;
         running_next = up;
         found_now = up;
+        split_next = 1'b0;
       end else if (window_open && window_over) begin
+        // The buffers emptied when running lanes began this hunt may have
+        // held the MARK on some lanes only, so its failure charges nobody.
+        // MARKs come more than 2W apart, so the next one is in no buffer.
         hunt_now = up;
-        missing_now = odd_out;
-        found_now = up & ~odd_out;
-        fail_now = 1'b1;
+        split_next = 1'b0;
+        if (!split) begin
+          missing_now = odd_out;
+          found_now = up & ~odd_out;
+          fail_now = 1'b1;
+        end
       end else begin
         window_keep = hunt_any_marked;
       end
@@ -240,8 +302,8 @@ module desk_ctrl
       end
     end else begin
       // Running while lanes join
-      // The running lanes see the same word index at their heads, so a MARK
-      // at one head is at all of them once every running lane holds a word.
+      // Running lanes out of step hunt above, so a MARK at one head is at
+      // all of them once every running lane holds a word.
       hunt_now = joining & status_error;
       if (release_open) begin
         // A joining lane's MARK now is the one the running lanes just passed
@@ -268,6 +330,7 @@ module desk_ctrl
           found_now = awaited & marked;
           missing_now = awaited & ~marked;
           fail_now = 1'b1;
+          split_next = 1'b1;
         end else begin
           window_keep = 1'b1;
         end
@@ -297,6 +360,18 @@ module desk_ctrl
       end else begin
         stall_ticks <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      realign <= 1'b0;
+      realign_age <= '0;
+      split <= 1'b0;
+    end else if (tick) begin
+      realign <= realign_next;
+      realign_age <= realign_next ? realign_age + 1'b1 : '0;
+      split <= split_next;
     end
   end
 

@@ -4,7 +4,9 @@
 // buffer, and the read side passes one word a desk_tick to the deskew buffer.
 // Both pointers cross as 5-bit Gray codes, launched from their own flops. The
 // write side drops one SKP of a group when the write fill is above 10, and the
-// read side repeats one SKP of a group when the read fill is below 6.
+// read side repeats one SKP of a group when the read fill is below 6. When
+// its lane clock stops, the read side starts again at the centre once the
+// clock is back, so the lane never runs with its fill far below the band.
 module elastic_buffer
   import tofd_pkg::*;
 (
@@ -172,7 +174,10 @@ module elastic_buffer
   logic                 read;
   logic                 add;
   logic                 advance;
-  logic                 empty_tick;
+  logic [EB_PTR_W-1:0]  wr_ptr_seen;
+  logic [1:0]           still_ticks;
+  logic                 still;
+  logic                 restart;
 
   assign read_rst_n = rd_rst_n & rd_ready;
 
@@ -198,10 +203,16 @@ module elastic_buffer
   assign rd_ptr_inc = rd_ptr + 1'b1;
   assign fill_same = wr_ptr_rd - rd_ptr;
   assign head = storage[rd_ptr[EB_PTR_W-2:0]];
-  assign read = desk_tick && started && rd_fill != '0;
+  // A running lane clock moves the synchronized write pointer over any three
+  // ticks, even with a dropped SKP and a synchronizer that resolves late,
+  // and keeps the read fill at 5 or more. Otherwise the clock has stopped
+  // (or words were lost), and the read side restarts: it stops reading and
+  // starts again once the read fill reaches 8, the centre of the band.
+  assign still = wr_ptr_rd == wr_ptr_seen && still_ticks == 2'd2;
+  assign restart = desk_tick && started && (still || rd_fill < EB_PTR_W'(EB_RESTART_BELOW));
+  assign read = desk_tick && started && !restart;
   assign add = read && head_skp && !added_in_group && rd_fill < EB_PTR_W'(EB_ADD_BELOW);
   assign advance = read && !add;
-  assign empty_tick = desk_tick && started && read_rst_n && rd_fill == '0;
 
   always_ff @(posedge rd_clk) begin
     if (!read_rst_n) begin
@@ -222,7 +233,9 @@ module elastic_buffer
         rd_fill <= fill_same;
         head_skp <= entry_skp[rd_ptr[EB_PTR_W-2:0]];
       end
-      if (rd_fill >= EB_PTR_W'(HALF)) begin
+      if (restart) begin
+        started <= 1'b0;
+      end else if (rd_fill >= EB_PTR_W'(HALF)) begin
         started <= 1'b1;
       end
       if (add) begin
@@ -238,6 +251,21 @@ module elastic_buffer
     out_word <= head;
   end
 
+  // Ticks on which the synchronized write pointer has not moved
+  always_ff @(posedge rd_clk) begin
+    if (!read_rst_n) begin
+      wr_ptr_seen <= '0;
+      still_ticks <= '0;
+    end else if (desk_tick) begin
+      wr_ptr_seen <= wr_ptr_rd;
+      if (!started || wr_ptr_rd != wr_ptr_seen || still) begin
+        still_ticks <= '0;
+      end else begin
+        still_ticks <= still_ticks + 1'b1;
+      end
+    end
+  end
+
   // Core-side status, cleared by the core reset only
   // As on the write side, nothing is recorded while the read side is held
   // in reset, in whose first cycle started is still set.
@@ -249,7 +277,7 @@ module elastic_buffer
       if (read_rst_n && add && skp_adds != 16'hFFFF) begin
         skp_adds <= skp_adds + 16'd1;
       end
-      if (empty_tick) begin
+      if (read_rst_n && restart) begin
         underflow <= 1'b1;
       end
     end

@@ -26,6 +26,7 @@ package tofd_pkg;
   localparam int EB_WORD_W = 36;
   localparam int EB_DROP_ABOVE = 10;
   localparam int EB_ADD_BELOW = 6;
+  localparam int EB_RESTART_BELOW = 4;
   localparam int DESK_DEPTH = 48;
   localparam int DESK_LEVEL_W = 6;
   localparam int DESK_WINDOW = 30;
