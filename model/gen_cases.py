@@ -1021,9 +1021,10 @@ def case_r7_window():
     for lane in range(m.LANES):
         case.lane_down(lane, 0, first, reset=False)
 
-    # While the lanes hunt, lane 2's clock stops for 8 words, which takes its
-    # elastic buffer below the band. The next SKP group must then add exactly
-    # one SKP, and the hunts that follow realign the lane.
+    # While the lanes hunt, lane 2's clock stops for 8 words. Its elastic
+    # buffer's read side restarts and waits for a fill of 8, so the lane comes
+    # back inside the band, the next SKP group adds nothing, and the hunts
+    # that follow realign the lane.
     stop = case.frame_offset(0, 60)
     skew = case.skews[2]
     case.idle_only[2].append((stop - skew - 4, stop - skew + 12))
@@ -1032,7 +1033,7 @@ def case_r7_window():
     read = stop
     while m.transmit_index(read) < group + skew + 60:
         read += 1
-    case.event(read, ACTION_ADDS_READ, 2, 1)
+    case.event(read, ACTION_ADDS_READ, 2, 0)
 
     case.up_mask = 0x7F
     case.up_value = 0x3F
@@ -1339,6 +1340,152 @@ def case_deep_rejoin():
     return case
 
 
+def stop_clock(case, lane, time_ps, cycles):
+    """A lane clock stopped for whole cycles from its first edge at or after time_ps.
+
+    The stop starts half a cycle before that edge and ends half a cycle
+    before the first edge after it, so rounding never adds or saves an edge.
+    Returns the first logical word lost.
+    """
+    period_fs = round(WORD_PS * 1000 / (1 + case.ppm * 1e-6))
+    phase_fs = case.phases_ps[lane] * 1000
+    edge = math.ceil((time_ps * 1000 - phase_fs) / period_fs)
+    start_fs = phase_fs + edge * period_fs - period_fs // 2
+    word = start_fs // period_fs
+    logical = word - 2 * (word // m.SKP_INTERVAL)
+    while m.transmit_index(logical) > word:
+        logical -= 1
+    offset_ps = round((start_fs - m.transmit_index(logical) * period_fs) / 1000)
+    case.event(logical, ACTION_CLOCK_STOP, lane, round(cycles * period_fs / 1000), offset_ps)
+
+    # The first lost edge carries transmit word edge - skew
+    lost = edge - case.skews[lane]
+    first = lost - 2 * (lost // m.SKP_INTERVAL) - 2
+    while m.transmit_index(first) < lost:
+        first += 1
+    return first
+
+
+def late_close_frame(case, lane, frame, targets, begin=0):
+    """Short spots whose CLOSEs come back to back right before the next MARK."""
+    jobs = [spot_packets(case.rng, slot, target, frame, pixels=2, event_packets=(1, 1),
+                         event_words=(1, 2)) for slot, target in enumerate(targets)]
+    closes = [job.pop() for job in jobs]
+    starts = case.frame_start + [case.final_mark]
+    close_at = starts[frame + 1] - starts[frame] - 1 - sum(len(close) for close in closes)
+    case.place(lane, frame, begin, close_at, interleave(jobs))
+    case.place(lane, frame, close_at, None, closes, max_gap=0)
+
+
+def case_short_stop():
+    """A lane clock stops for three cycles in mid-run, with no reset, and the lanes hunt.
+
+    At +92 ppm lane 0, without skew, holds about 24 words in its deskew
+    buffer, so its clock stop at 10.520 us in frame 23 holds nobody back.
+    Lane 0 has lost three words and shows the frame 24 MARK three ticks ahead
+    of the others. It is alone with the MARK, so it is held there while
+    lanes 1 to 7 are popped up to theirs, and then every up lane hunts
+    without a count. The frame 25 MARK is in no buffer yet, so the lanes
+    align there and DESK_ERRORS stays 0. Lanes 1 to 7 keep frame 23 in full.
+    Their spots in it open after the stop and close back to back right
+    before the frame 24 MARK. Lane 0's spot in frame 23 ends well before the
+    stop, and frame 24, which every lane loses, carries none. Every other
+    frame ends with its CLOSEs too, so a lane that popped a MARK on its own
+    would end the frame while the other lanes' results are still on their
+    way. From frame 25 m_axis_tready is held low for three frames of one spot
+    a lane. Each result must leave in the frame of its CLOSE, with one
+    m_axis_tlast a frame, and every lane must be up at the end.
+    """
+    case = Case("short_stop", 1616, ppm=92, skews=[0, 24, 3, 0, 12, 17, 18, 23], ready_pct=80,
+                flags=FLAG_RESULT_COUNT | FLAG_LANE_STATUS)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    stopped = 0
+    frames = 32
+    length = 106
+    stop_frame = 23
+    case.layout([length] * frames)
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    first = stop_clock(case, stopped, 10_520_000, 3)
+    if not case.frame_offset(stop_frame, 40) <= first < case.frame_start[stop_frame + 1] - 40:
+        raise ValueError(f"{case.name}: stop at word {first} not inside frame {stop_frame}")
+    resume = first + 3 - case.frame_start[stop_frame] - 1
+
+    hold = range(stop_frame + 2, stop_frame + 5)
+    for frame in range(frames):
+        for lane in range(m.LANES):
+            if frame == stop_frame and lane == stopped:
+                tracked_frame(case, lane, frame, targets[lane][:1],
+                              end=first - case.frame_start[frame] - 30, pixels=2,
+                              event_packets=(1, 1), event_words=(1, 2))
+            elif frame == stop_frame:
+                late_close_frame(case, lane, frame, targets[lane][:2], begin=resume)
+            elif frame != stop_frame + 1:
+                count = 1 if frame in hold else rng.randint(1, 3)
+                late_close_frame(case, lane, frame, targets[lane][:count])
+
+    # Lane 0 sends nothing more in frame 23, and every lane loses frame 24 with its MARK
+    for lane in range(m.LANES):
+        lost_from = first - 10 if lane == stopped else case.frame_start[stop_frame + 1]
+        case.lane_down(lane, lost_from, stop_frame + 2, reset=False)
+        case.idle_only[lane].append((lost_from, case.frame_start[stop_frame + 2]))
+    case.event(case.frame_offset(hold[0], 10), ACTION_READY_HOLD, 0, 6 * length * len(hold))
+
+    # A three-cycle stop may pass unseen by lane 0's read side
+    case.status_mask[stopped] = 0x7
+    case.check_in_last_frame()
+    return case
+
+
+def case_drained_stop():
+    """A lane clock stops long enough to drain its buffers, with no reset.
+
+    At +82 ppm lane 5, at 1 word of skew, holds about 23 words in its deskew
+    buffer. Its clock stops at 10.601 us in frame 21 for 42 cycles, and its
+    elastic buffer's read side restarts once the write pointer stands still,
+    which sets the underflow bit. When the deskew buffer has run empty and
+    held the running lanes back for 5 ticks, every up lane hunts without a
+    count. The frame 22 MARK is sent about 60 words after the stop, so it
+    reaches every lane after that hunt and lane 5 after its clock is back.
+    Lane 5 reads again from a fill of 8, so it shows the MARK at its own
+    skew, within the window of lane 6 at 24 words, and the lanes align there
+    with DESK_ERRORS still 0. Frame 21 carries its spots only well before
+    the stop, and frames 22 and 23, which a failed hunt would lose, carry
+    none. From frame 24 every lane carries spots, and every lane must be up
+    at the end.
+    """
+    case = Case("drained_stop", 1717, ppm=82, skews=[4, 19, 0, 9, 18, 1, 24, 12], ready_pct=80,
+                flags=FLAG_RESULT_COUNT | FLAG_LANE_STATUS)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    stopped = 5
+    frames = 28
+    stop_frame = 21
+    case.layout([117] * frames)
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    first = stop_clock(case, stopped, 10_601_000, 42)
+    if case.frame_start[stop_frame + 1] - first < 55:
+        raise ValueError(f"{case.name}: frame {stop_frame + 1} MARK too close to the stop")
+
+    for frame in range(frames):
+        if frame in (stop_frame + 1, stop_frame + 2):
+            continue
+        for lane in range(m.LANES):
+            end = first - case.frame_start[frame] - 30 if frame == stop_frame else None
+            count = 1 if frame == stop_frame else rng.randint(1, 3)
+            tracked_frame(case, lane, frame, targets[lane][:count], end=end, pixels=2,
+                          event_packets=(1, 1), event_words=(1, 2))
+
+    # The stall hunt takes what the lanes still hold of frame 21
+    lost_from = first - 25
+    for lane in range(m.LANES):
+        case.lane_down(lane, lost_from, stop_frame + 1, reset=False)
+        case.idle_only[lane].append((lost_from, case.frame_start[stop_frame + 1]))
+    case.status_value[stopped] |= STATUS_UNDERFLOW
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1357,6 +1504,8 @@ CASES = {
     "rejoin_backpressure": case_rejoin_backpressure,
     "core_reset_eb": case_core_reset_eb,
     "deep_rejoin": case_deep_rejoin,
+    "short_stop": case_short_stop,
+    "drained_stop": case_drained_stop,
 }
 
 
