@@ -225,7 +225,9 @@ if {[llength $block_scan_clocks]} {
 }
 
 # Clock mux pins back on one leaf: the first pin's, whose buffer the tree
-# builder sized for it. A leaf left without loads goes.
+# builder sized for it. A leaf left without loads goes. The tree builder
+# makes leaf buffers (clkbuf_*) and clones of buffers already on the net
+# (clone_*), and either can take one of the pins.
 foreach iterms $shared_clock_pins {
   set first [lindex $iterms 0]
   set net [$first getNet]
@@ -235,7 +237,8 @@ foreach iterms $shared_clock_pins {
       continue
     }
     set leaf [driver_of $other]
-    if {$leaf eq "NULL" || [driver_of $net] eq "NULL" || ![string match clkbuf_* [$leaf getName]]} {
+    if {$leaf eq "NULL" || [driver_of $net] eq "NULL"
+        || !([string match clkbuf_* [$leaf getName]] || [string match clone_* [$leaf getName]])} {
       continue
     }
     $iterm disconnect
