@@ -1486,6 +1486,55 @@ def case_drained_stop():
     return case
 
 
+def case_split_stall():
+    """A late lane's clock stops so that the stall hunt finds the next MARK in only some buffers.
+
+    At +84 ppm lane 5, at 22 words of skew, holds only a few words in its
+    deskew buffer. Its clock stops at 3.431 us, 8 words after the frame 6
+    MARK is sent, for 21 cycles, which costs it that MARK. Its elastic buffer
+    reads about three more words, its deskew buffer runs empty, and the
+    running lanes hunt 5 ticks later, about 11 words after the stop. By then
+    lanes 0 and 1, at 0 and 1 words of skew, have held the frame 6 MARK for
+    8 or 9 words, while lanes 2, 3, 4, 6 and 7, at 18 to 24 words, receive
+    it 9 to 16 words after the hunt and show it alone. That hunt fails
+    without a count or a miss, and every lane hunts again and aligns at the
+    frame 7 MARK, which is then in no buffer. Frame 5 carries its spots only
+    well before the stop, frame 6 none, and from frame 7 every lane carries
+    spots. DESK_ERRORS must read 0, lane 5 must show the underflow bit, and
+    every lane must be up at the end.
+    """
+    case = Case("split_stall", 1818, ppm=84, skews=[0, 1, 24, 18, 21, 22, 20, 19], ready_pct=80,
+                flags=FLAG_RESULT_COUNT | FLAG_LANE_STATUS)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    stopped = 5
+    frames = 12
+    split = 6
+    case.layout([120] * frames)
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    first = stop_clock(case, stopped, 3_431_000, 21)
+    if case.frame_start[split] - first != 14:
+        raise ValueError(f"{case.name}: stop at word {first}, not 14 words ahead of the MARK")
+
+    for frame in range(frames):
+        if frame == split:
+            continue
+        for lane in range(m.LANES):
+            end = first - case.frame_start[frame] - 30 if frame == split - 1 else None
+            count = 1 if frame == split - 1 else rng.randint(1, 3)
+            tracked_frame(case, lane, frame, targets[lane][:count], end=end, pixels=2,
+                          event_packets=(1, 1), event_words=(1, 2))
+
+    # The stall hunt takes the rest of frame 5, and the failed hunt frame 6
+    lost_from = first - 25
+    for lane in range(m.LANES):
+        case.lane_down(lane, lost_from, split + 1, reset=False)
+        case.idle_only[lane].append((lost_from, case.frame_start[split + 1]))
+    case.status_value[stopped] |= STATUS_UNDERFLOW
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1506,6 +1555,7 @@ CASES = {
     "deep_rejoin": case_deep_rejoin,
     "short_stop": case_short_stop,
     "drained_stop": case_drained_stop,
+    "split_stall": case_split_stall,
 }
 
 
