@@ -1535,6 +1535,57 @@ def case_split_stall():
     return case
 
 
+def case_restart_mark():
+    """A late lane's clock stops during a hunt, and its elastic buffer restarts with a MARK at the head.
+
+    At +80 ppm lane 0's frame 5 MARK is corrupted, and the running lanes hunt
+    as soon as they reach it. Lane 3, at 24 words of skew, stops at 3.528 us
+    for 36 cycles, once the frame 6 MARK and the 8 words after it have
+    reached it. Its read side passes three more words before it sees the
+    write pointer stand still, and restarts with the MARK at its head. It
+    reads nothing on that tick, so the MARK waits until the fill is back at
+    8, long after the window that the other lanes opened with their frame 6
+    MARK. That hunt fails without a count, since the running lanes began it.
+    Lane 3 then shows its MARK alone, the next hunt fails with a count and a
+    miss for lane 3, and the lanes align at the frame 7 MARK, which is in no
+    buffer yet. A stop one word later lets the MARK out before the restart,
+    and lane 3 makes the window, so the stop must fall on this word. Frames
+    5 and 6 carry no spots, and every other frame carries spots on every
+    lane. DESK_ERRORS must read 1, lane 3 must show the underflow bit, and
+    every lane must be up at the end.
+    """
+    case = Case("restart_mark", 1919, ppm=80, skews=[0, 6, 12, 24, 3, 17, 9, 20], ready_pct=80,
+                flags=FLAG_RESULT_COUNT | FLAG_LANE_STATUS)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    stopped = 3
+    corrupted = 0
+    frames = 12
+    split = 6
+    case.layout([120] * frames)
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    first = stop_clock(case, stopped, 3_528_000, 36)
+    if first - case.frame_start[split] != 9:
+        raise ValueError(f"{case.name}: stop at word {first}, not 9 words after the MARK")
+
+    for frame in range(frames):
+        if frame in (split - 1, split):
+            continue
+        for lane in range(m.LANES):
+            tracked_frame(case, lane, frame, targets[lane][:rng.randint(1, 3)], pixels=2,
+                          event_packets=(1, 1), event_words=(1, 2))
+
+    # The corrupted MARK's hunt takes frame 5, and the failed hunts frame 6
+    case.corrupt_mark(corrupted, split - 1, (m.DATA, 0x0BADF00D))
+    for lane in range(m.LANES):
+        case.lane_down(lane, case.frame_start[split - 1], split + 1, reset=False)
+        case.idle_only[lane].append((case.frame_start[split - 1], case.frame_start[split + 1]))
+    case.status_value[stopped] |= STATUS_UNDERFLOW
+    case.desk_errors = (1, 1)
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1556,6 +1607,7 @@ CASES = {
     "short_stop": case_short_stop,
     "drained_stop": case_drained_stop,
     "split_stall": case_split_stall,
+    "restart_mark": case_restart_mark,
 }
 
 
