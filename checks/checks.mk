@@ -196,7 +196,7 @@ ppm-runs: $(PPM_LOGS) scripts/ppm_tables.py
 .PHONY: ppm-runs
 
 # Bench runs of the deskew, rejoin and elastic-buffer cases, kept here because the signoff bench list is full
-FAULT_CASES := desk_stall stop_rejoin rejoin_backpressure core_reset_eb deep_rejoin short_stop drained_stop split_stall restart_mark
+FAULT_CASES := desk_stall stop_rejoin rejoin_backpressure core_reset_eb deep_rejoin short_stop drained_stop split_stall restart_mark skp_add_once
 FAULT_VIEWS ?= rtl
 FAULT_DIR := $(CHECKS_DIR)/faults
 FAULT_LOGS := $(foreach view,$(FAULT_VIEWS),$(foreach case,$(FAULT_CASES),$(FAULT_DIR)/$(view)/$(case).log))

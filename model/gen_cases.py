@@ -1586,6 +1586,73 @@ def case_restart_mark():
     return case
 
 
+def case_skp_add_once():
+    """Two short clock stops take lane 2's elastic buffer to a fill of 4, and the next group adds one SKP.
+
+    At 0 ppm lane 2's edges fall on the core's ticks, and its read side
+    starts and stays at a fill of 8 (it would start at 9 with the edges
+    between 1.7 and 2.3 ns later). Its clock stops for two cycles at 3.052
+    us in frame 5, and again 12 words later. Each time the write pointer
+    stands still over two ticks only, so the read side does not restart, and
+    the read fill ends at 4 with no underflow bit. The SKP group at transmit
+    word 1024 then reaches the head with the fill below 6. Its first SKP is
+    repeated, which takes the fill to 5, and the second is read, since at
+    most one SKP of a group is added. SKP_ADDS of lane 2 must read exactly 1
+    after that group and before the next. The fill must be 4 here and not 5.
+    At 5 the first repeat would already take it back to 6, so a second SKP
+    of the group repeated by mistake would not show in the count.
+    Lane 2 has lost four words, so it shows the frame 6 MARK alone, is held
+    there while the others are popped up to theirs, and every lane hunts
+    without a count and aligns at the frame 7 MARK. Lane 2's spots in frame
+    5 end well before the stops, frame 6 carries none, and every other frame
+    carries spots on every lane.
+    """
+    case = Case("skp_add_once", 2028, skews=[9, 14, 0, 20, 5, 17, 11, 3], ready_pct=80,
+                flags=FLAG_RESULT_COUNT | FLAG_LANE_STATUS)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    stopped = 2
+    frames = 12
+    stop_frame = 5
+    case.layout([112] * frames)
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    first = stop_clock(case, stopped, 3_052_000, 2)
+    second = stop_clock(case, stopped, 3_052_000 + 12 * WORD_PS, 2)
+    if case.phases_ps[stopped] != 0 or first - case.frame_start[stop_frame] != 74 \
+            or second - first != 12:
+        raise ValueError(f"{case.name}: stops at words {first} and {second}")
+
+    for frame in range(frames):
+        if frame == stop_frame + 1:
+            continue
+        for lane in range(m.LANES):
+            if frame == stop_frame:
+                end = first - case.frame_start[frame] - 30 if lane == stopped else None
+                tracked_frame(case, lane, frame, targets[lane][:1], end=end, pixels=2,
+                              event_packets=(1, 1), event_words=(1, 2))
+                continue
+            tracked_frame(case, lane, frame, targets[lane][:rng.randint(1, 3)], pixels=2,
+                          event_packets=(1, 1), event_words=(1, 2))
+
+    # The out-of-step hunt takes frame 6 on every lane
+    for lane in range(m.LANES):
+        lost_from = first - 10 if lane == stopped else case.frame_start[stop_frame + 1]
+        case.lane_down(lane, lost_from, stop_frame + 2, reset=False)
+        case.idle_only[lane].append((lost_from, case.frame_start[stop_frame + 2]))
+
+    # SKP_ADDS once the group has passed lane 2's read side, well before the next group
+    group = 2 * m.SKP_INTERVAL
+    skew = case.skews[stopped]
+    read = second
+    while m.transmit_index(read) < group + skew + 60:
+        read += 1
+    if m.transmit_index(read) + 200 > group + m.SKP_INTERVAL:
+        raise ValueError(f"{case.name}: SKP_ADDS read too close to the next group")
+    case.event(read, ACTION_ADDS_READ, stopped, 1)
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1608,6 +1675,7 @@ CASES = {
     "drained_stop": case_drained_stop,
     "split_stall": case_split_stall,
     "restart_mark": case_restart_mark,
+    "skp_add_once": case_skp_add_once,
 }
 
 
