@@ -141,10 +141,13 @@ set core_tree_trim BUFx4_ASAP7_75t_L
 
 # In the shift mode flat timing put the lanes' registers about 100 ps after
 # the top's at FF and about 95 ps at SS, much of it in wires. The muxes'
-# scan inputs get five buffers, about 14 ps at FF and 25 ps at SS each,
-# which with the trim above leave both corners a margin: seven left the
-# AXI input's hold in shift 27 ps short at SS.
-set scan_mux_delay {BUFx4_ASAP7_75t_L 5}
+# scan inputs get buffers of about 14 ps at FF and 25 ps at SS each: seven
+# left the AXI input's hold in shift 27 ps short at SS. Placement repair
+# now also buffers the scan clock ahead of the core mux, and with five the
+# lanes' status outputs into desk_ctrl missed hold in shift by 0.6 ps at
+# SS, while the paths from the top into the lanes kept 25 ps at FF. Four
+# leave both directions a margin.
+set scan_mux_delay {BUFx4_ASAP7_75t_L 4}
 
 # The lanes' scan clock pins get a tree of their own, in the strip above
 # the lanes
