@@ -286,7 +286,8 @@ Lane, nodes 1 to 8, core domain
      - 0
      - 0 the core domain's copy of the lane-ready flag, 1 aligned, 2
        ``desk_error`` (sticky until ``desk_hunt``), 3 elastic-buffer
-       underflow (sticky until a core reset)
+       underflow, a restart of its read side as when the lane clock stops
+       (sticky until a core reset)
    * - 0x004
      - ``FORMAT_ERRORS``
      - RO

@@ -29,3 +29,9 @@ deskew-merge-repairs,tofd_lane,place,36426,9233,5453.459,4.9,6330,66,-37.66,-128
 deskew-merge-repairs,tofd_top,place,37701,13408,66185.201,3.5,97241,54,30.08,0.00,,,,merge keeps two stints a lane; desk_ctrl stall rule and popped-MARK record
 deskew-merge-repairs,tofd_lane,final,36426,9233,5453.459,4.9,6499,67,45.29,0.00,11.22,0,0,1026 hold buffers; capture-cycle hold into the synchronizers timed again; make signoff on a clean clone of 107e5c2: SIGNOFF PASS
 deskew-merge-repairs,tofd_top,final,37701,13408,66185.201,3.5,97745,54,2.04,0.00,4.91,0,0,2405 hold buffers; make signoff on a clean clone of 107e5c2: SIGNOFF PASS; flat timing and the project's checks pass
+clock-stop-first,tofd_top,cts,38000,13415,66807.874,3.9,,,,,,,,clean clone of db73eb4: the clock tree stage stopped when a clone of a repair buffer held one of the core mux's scan clock pins (ODB-1200); mended in 74aaeb2
+clock-stop-second,tofd_top,final,38000,13415,66807.874,3.9,,54,3.18,0.00,3.02,0,0,clean clone of 74aaeb2: flow figures; SIGNOFF PASS at the lane; flat timing missed hold in shift by 0.6 ps at SS (lane 3 status outputs into desk_ctrl); four scan mux delay buffers in 3f27ad2
+clock-stop-repairs,tofd_lane,place,36563,9239,5458.081,5.4,6309,65,-36.31,-1264.74,,,,desk_ctrl out-of-step hold and split-MARK rule; elastic buffer restart; the PHY port's group counts on the lane tree
+clock-stop-repairs,tofd_top,place,38000,13415,66807.874,3.9,97317,54,25.93,0.00,,,,four delay buffers in front of the clock muxes' scan pins
+clock-stop-repairs,tofd_lane,final,36563,9239,5458.081,5.4,6573,68,56.92,0.00,10.66,0,0,1100 hold buffers; make signoff on a clean clone of 3f27ad2: SIGNOFF PASS
+clock-stop-repairs,tofd_top,final,38000,13415,66807.874,3.9,97883,54,20.49,0.00,2.97,0,0,2179 hold buffers; make signoff on a clean clone of 3f27ad2: SIGNOFF PASS; flat timing and the project's checks pass
