@@ -236,4 +236,11 @@ What failed or was not checked
   buffers, while placement repair may buffer the scan clock ahead of them,
   so the shift-mode hold across the lane boundary moves with the layout.
 * Sign-off's lane IR figure went from 0.38% to 0.68% with no change to the
-  lane's grid; the reason was not looked into.
+  lane's grid. Sign-off's voltage files of both runs put the worst point
+  on VSS inside one of the three reserved M6 bands, where no M6 strap feeds
+  the rails and the current comes in over M5 from the band's edges. In this
+  run the clock tree builder put 30 clock buffers into the 10 um square
+  around that point (0.30 mW, 9.6% of the lane's power); in the run of
+  "Deskew and merge repairs" that square held 9 (0.05 mW). So the figure
+  follows where the tree builder gathers leaf buffers inside a band, and
+  nothing in the flow keeps them out of the bands.
