@@ -195,8 +195,9 @@ ppm-runs: $(PPM_LOGS) scripts/ppm_tables.py
 	  --runs $(foreach log,$(PPM_LOGS),$(if $(findstring /rtl/,$(log)),RTL,netlist):$(log))
 .PHONY: ppm-runs
 
-# Bench runs of the deskew, rejoin and elastic-buffer cases, kept here because the signoff bench list is full
-FAULT_CASES := desk_stall stop_rejoin rejoin_backpressure core_reset_eb deep_rejoin short_stop drained_stop split_stall restart_mark skp_add_once
+# Bench runs of the deskew, rejoin, elastic-buffer and core-reset cases, kept here because the signoff bench list is full
+FAULT_CASES := desk_stall stop_rejoin rejoin_backpressure core_reset_eb deep_rejoin short_stop drained_stop split_stall restart_mark skp_add_once \
+  reset_in_flight
 FAULT_VIEWS ?= rtl
 FAULT_DIR := $(CHECKS_DIR)/faults
 FAULT_LOGS := $(foreach view,$(FAULT_VIEWS),$(foreach case,$(FAULT_CASES),$(FAULT_DIR)/$(view)/$(case).log))
@@ -212,8 +213,22 @@ $(FAULT_DIR)/$(1)/$(2).log: $(PPM_FILES_$(1)) $(wildcard tests/cases/$(2)/*.hex)
 endef
 $(foreach view,$(PPM_VIEWS),$(foreach case,$(FAULT_CASES),$(eval $(call fault_rules,$(view),$(case)))))
 
-fault-runs: $(FAULT_LOGS) scripts/bench_summary.py
-	@$(PYTHON) scripts/bench_summary.py $(foreach log,$(FAULT_LOGS),$(word 1,$(subst /, ,$(log:$(FAULT_DIR)/%=%))):$(log))
+# reset_in_flight places its core resets by time. It runs once more on the RTL
+# with checks/in_flight_probe.sv, which fails the run unless each of its two
+# resets finds an event in every lane's result builder delay.
+# $(1) case, $(2) log
+in_flight_command = mkdir -p $(dir $(2)) && printf "%s\n" $(PPM_FILES_rtl) checks/in_flight_probe.sv > $(basename $(2)).f \
+  && SECONDS=0 && { $(call check_sim,$(basename $(2)).f,tofd_tb,1) $(call check_sim_root,in_flight_probe) \
+    +test=$(1) +period_ns=0.667 +in_flight_resets=2 > $(2).part 2>&1; echo $$? > $(basename $(2)).status; } \
+  && echo $$SECONDS > $(basename $(2)).seconds && mv $(2).part $(2)
+FAULT_PROBE_LOG := $(FAULT_DIR)/rtl-probe/reset_in_flight.log
+$(FAULT_PROBE_LOG): $(PPM_FILES_rtl) checks/in_flight_probe.sv $(wildcard tests/cases/reset_in_flight/*.hex)
+	@echo "bench run reset_in_flight on the rtl with the delay probe"
+	@$(call in_flight_command,reset_in_flight,$@)
+
+fault-runs: $(FAULT_LOGS) $(FAULT_PROBE_LOG) scripts/bench_summary.py
+	@$(PYTHON) scripts/bench_summary.py $(foreach log,$(FAULT_LOGS),$(word 1,$(subst /, ,$(log:$(FAULT_DIR)/%=%))):$(log)) \
+	  rtl-probe:$(FAULT_PROBE_LOG)
 .PHONY: fault-runs
 
 # On the layouts, the same cases on the RTL and on both routed netlists
@@ -291,7 +306,7 @@ define expect_failure
 	@echo "$(1): fails on its bad input"
 endef
 
-TEST_CHECKS := xcheck scan gray gray-doc ppm-tables fault-runs views flat-timing slvt placed-slack m6-abstract m6-routed m6-trial
+TEST_CHECKS := xcheck scan gray gray-doc ppm-tables fault-runs in-flight-probe views flat-timing slvt placed-slack m6-abstract m6-routed m6-trial
 .PHONY: test-checks $(addprefix test-check-,$(TEST_CHECKS))
 test-checks: $(addprefix test-check-,$(TEST_CHECKS))
 
@@ -325,6 +340,13 @@ test-check-ppm-tables:
 	@mkdir -p $(CHECK_TESTS)
 	$(call expect_failure,$@,$(PYTHON) scripts/ppm_tables.py --command test --runs RTL:$(CHECK_CASES)/ppm_plus.log \
 	  -o $(CHECK_TESTS)/ppm_tables.rst,figures for lanes [1, 2, 3, 4, 5, 6, 7])
+
+# The probe on core_reset, whose core resets fall with nothing in the delay
+test-check-in-flight-probe:
+	@rm -f $(CHECK_TESTS)/in_flight/core_reset.log
+	$(call expect_failure,$@,$(call in_flight_command,core_reset,$(CHECK_TESTS)/in_flight/core_reset.log) \
+	  && { grep -m 1 "^ERROR" $(CHECK_TESTS)/in_flight/core_reset.log; \
+	  $(PYTHON) scripts/bench_summary.py rtl-probe:$(CHECK_TESTS)/in_flight/core_reset.log; },core reset 1 of lane 0 found no event)
 
 # A passing run beside one whose log is missing
 test-check-fault-runs:

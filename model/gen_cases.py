@@ -273,11 +273,19 @@ class Case:
             self.idle_only[lane].append((logical, self.frame_start[uncertain_until]))
         self.check_crc[lane] = False
 
-    def reset_core(self, logical, duration_ps, first_frame, offset_ps=0, action=ACTION_CORE_RESET):
+    def reset_core(self, logical, duration_ps, first_frame, offset_ps=0, action=ACTION_CORE_RESET,
+                   idle_from=None):
+        """A core reset; the words around it are IDLE from idle_from on.
+
+        By default idle_from is FLUSH_MARGIN words before the reset. A later
+        idle_from lets packets that the reset takes with it come closer; the
+        model still skips every word from FLUSH_MARGIN words before the reset.
+        """
         self.event(logical, action, 0, duration_ps, offset_ps)
+        idle_from = logical - FLUSH_MARGIN if idle_from is None else idle_from
         for lane in range(m.LANES):
             self.lane_down(lane, logical - FLUSH_MARGIN, first_frame)
-            self.idle_only[lane].append((logical - FLUSH_MARGIN, self.frame_start[first_frame]))
+            self.idle_only[lane].append((idle_from, self.frame_start[first_frame]))
         self.core_resets.append((logical, first_frame))
 
     # Streams
@@ -1653,6 +1661,72 @@ def case_skp_add_once():
     return case
 
 
+def logical_at(time_ps):
+    """The logical word sent last by time_ps on an unskewed lane, and the time past it."""
+    logical = time_ps // WORD_PS
+    while m.transmit_index(logical) * WORD_PS > time_ps:
+        logical -= 1
+    return logical, time_ps - m.transmit_index(logical) * WORD_PS
+
+
+# From an event's entry into the result builder's delay to the core reset pin
+IN_FLIGHT_PS = 5_667
+
+
+def case_reset_in_flight():
+    """Core resets while every lane's result builder holds an event in its fixed delay.
+
+    The first reset falls 8 core cycles after the frame 3 MARK reaches the
+    result builders, so the MARK's token waits in the delay; frame 2 carries
+    no spot, so no beat waits for that token. The second falls 8 core cycles
+    after one CLOSE on every lane reaches them, on the same tick, so the
+    result waits in the delay; that spot is the only one of frame 7 on every
+    lane, so no beat of frame 7 leaves before the reset. Each reset must
+    clear the delay, and the frames after it must come out whole. An event
+    kept in the delay through the reset would come out after it and put the
+    result builder's read of its event list one entry off.
+    """
+    # The core-clock edges at which the frame 3 MARK and the frame 7 CLOSE
+    # enter the delay on every lane, read from a run of this case on the RTL.
+    # The synchronized reset asserts on the second core edge after the pin
+    # falls, with the event 10 places into the 23-place delay, so a cycle
+    # either way still finds it there.
+    case = Case("reset_in_flight", 2132, skews=[14, 3, 22, 8, 0, 19, 11, 24], ready_pct=80,
+                flags=FLAG_RESULT_COUNT)
+    rng = case.rng
+    case.phases_ps = core_phases(rng)
+    case.layout([125] * 7 + [200] + [125] * 3)
+    targets = [lane_targets(rng, lane, 3) for lane in range(m.LANES)]
+    for frame in (0, 1, 5, 6, 9, 10):
+        for lane in range(m.LANES):
+            tracked_frame(case, lane, frame, targets[lane][:rng.randint(1, 3)], pixels=2,
+                          event_packets=(1, 1), event_words=(1, 2))
+
+    # A MARK's token in the delay
+    logical, offset = logical_at(2_162_333 + IN_FLIGHT_PS)
+    if not case.frame_start[3] < logical < case.frame_start[4]:
+        raise ValueError(f"{case.name}: first reset at word {logical}, outside frame 3")
+    case.reset_core(logical, 64_000, 5, offset_ps=offset)
+
+    # A CLOSE's result in the delay: one spot a lane, its CLOSE on the same logical word
+    close_at = case.frame_offset(7, 90)
+    logical, offset = logical_at(4_542_333 + IN_FLIGHT_PS)
+    for lane in range(m.LANES):
+        packets = spot_packets(rng, lane % m.HIST_ENGINES, targets[lane][0], 7, pixels=2,
+                               event_packets=(1, 1), event_words=(1, 2))
+        words = [word for packet in packets for word in packet]
+        start = close_at + 1 - len(words)
+        if start <= logical - FLUSH_MARGIN:
+            raise ValueError(f"{case.name}: lane {lane} spot starts before the model skips")
+        case.put(lane, start, words)
+    if not close_at < logical < case.frame_start[8]:
+        raise ValueError(f"{case.name}: second reset at word {logical}, not after the CLOSE")
+    case.reset_core(logical, 104_000, 9, offset_ps=offset, idle_from=close_at + 1)
+    case.desk_errors = (0, 1)
+    case.check_in_last_frame()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "ppm_minus": case_ppm_minus,
@@ -1676,6 +1750,7 @@ CASES = {
     "split_stall": case_split_stall,
     "restart_mark": case_restart_mark,
     "skp_add_once": case_skp_add_once,
+    "reset_in_flight": case_reset_in_flight,
 }
 
 
